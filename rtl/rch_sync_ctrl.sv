@@ -1,0 +1,341 @@
+// Acquisition and sync control of the 16 tracks of an engine, one detected bit per valid slot.
+// Each track walks OFF, ACQUIRE, SEARCH and DATA. In SEARCH the last 16 bits are matched against
+// the sync mark within the set number of bit errors, and in DATA the bits are packed MSB first into
+// bytes that go to the track's 64-byte area of the byte buffer. Bytes are kept in whole words: the
+// write pointer that byte_out sees moves only when a word is complete, and a word whose first byte
+// finds the buffer full is dropped whole, so every word read out belongs to one block.
+module rch_sync_ctrl (
+    input  logic         clk,
+    input  logic         clk_free,
+    input  logic         rst_n,
+
+    input  logic [15:0]  track_enable,
+    input  logic [15:0]  sync_mark,
+    input  logic [1:0]   sync_tolerance,
+    input  logic [9:0]   acq_length,
+    input  logic [9:0]   search_length,
+    input  logic [9:0]   block_words,
+    input  logic [7:0]   dropout_length,
+    input  logic [15:0]  clear_byte_overflow,
+    input  logic [15:0]  clear_sync_lost,
+
+    input  logic         vb_valid,
+    input  logic [3:0]   vb_track,
+    input  logic         vb_bit,
+    input  logic         vb_weak,
+
+    output logic         byte_write_enable,
+    output logic [9:0]   byte_write_address,
+    output logic [7:0]   byte_write_data,
+
+    output logic [95:0]  write_pointer,
+    output logic [255:0] block_first,
+    input  logic [95:0]  read_pointer,
+
+    output logic [15:0]  acquire,
+    output logic [15:0]  restart,
+
+    output logic [47:0]  sync_state,
+    output logic [15:0]  byte_overflow,
+    output logic [15:0]  sync_lost,
+    output logic [127:0] lost_count,
+    output logic [255:0] byte_count,
+
+    output logic         sync_found_event,
+    output logic         sync_lost_event,
+    output logic         byte_overflow_event
+);
+
+    localparam logic [1:0] OFF = 2'd0;
+    localparam logic [1:0] ACQUIRE = 2'd1;
+    localparam logic [1:0] SEARCH = 2'd2;
+    localparam logic [1:0] DATA = 2'd3;
+
+    // Per-track contexts
+    // The shift register keeps 15 bits. With the incoming bit they make the 16 that are compared.
+    // In DATA the counter holds the bit index in the block: bits 2:0 the bit, 4:3 the byte in the
+    // word, 14:5 the word. In ACQUIRE and SEARCH it counts symbols.
+    logic [1:0]  state [16];
+    logic [14:0] count [16];
+    logic [14:0] shift [16];
+    logic [7:0]  weak_run [16];
+    logic        drop_word [16];
+    logic [5:0]  word_pointer [16];
+    logic [15:0] first_word [16];
+    logic [7:0]  lost [16];
+    logic [15:0] written [16];
+
+    // Slot read
+    logic [1:0]  slot_state;
+    logic [14:0] slot_count;
+    logic [14:0] slot_shift;
+    logic [7:0]  slot_weak_run;
+    logic        slot_drop_word;
+    logic [5:0]  slot_word_pointer;
+    logic [15:0] slot_first_word;
+    logic [7:0]  slot_lost;
+    logic [15:0] slot_written;
+    logic [5:0]  slot_read_pointer;
+    logic        slot_enabled;
+
+    assign slot_state = state[vb_track];
+    assign slot_count = count[vb_track];
+    assign slot_shift = shift[vb_track];
+    assign slot_weak_run = weak_run[vb_track];
+    assign slot_drop_word = drop_word[vb_track];
+    assign slot_word_pointer = word_pointer[vb_track];
+    assign slot_first_word = first_word[vb_track];
+    assign slot_lost = lost[vb_track];
+    assign slot_written = written[vb_track];
+    assign slot_read_pointer = read_pointer[6*vb_track +: 6];
+    assign slot_enabled = track_enable[vb_track];
+
+    // Mark match and dropout
+    logic [15:0] next_shift;
+    logic [15:0] mark_difference;
+    logic [4:0]  mark_distance;
+    logic        mark_found;
+    logic [7:0]  next_weak_run;
+    logic        dropout;
+    logic [14:0] count_plus;
+
+    assign next_shift = {slot_shift, vb_bit};
+    assign mark_difference = next_shift ^ sync_mark;
+
+    always_comb begin
+        mark_distance = 5'd0;
+        for (int i = 0; i < 16; i++)
+            mark_distance = mark_distance + 5'(mark_difference[i]);
+    end
+
+    assign mark_found = mark_distance <= {3'd0, sync_tolerance};
+    assign count_plus = slot_count + 15'd1;
+
+    always_comb begin
+        if (!vb_weak || slot_state == ACQUIRE)
+            next_weak_run = 8'd0;
+        else if (slot_weak_run == 8'hff)
+            next_weak_run = 8'hff;
+        else
+            next_weak_run = slot_weak_run + 8'd1;
+    end
+
+    // A dropout length of 0 turns dropout detection off.
+    assign dropout = (slot_state == SEARCH || slot_state == DATA) && dropout_length != 8'd0
+                     && next_weak_run >= dropout_length;
+
+    // Byte assembly
+    logic       byte_done;
+    logic [1:0] byte_index;
+    logic [9:0] word_index;
+    logic       buffer_full;
+    logic       block_done;
+
+    assign byte_done = slot_count[2:0] == 3'd7;
+    assign byte_index = slot_count[4:3];
+    assign word_index = slot_count[14:5];
+    assign buffer_full = 6'(slot_word_pointer - slot_read_pointer) == 6'd16;
+    assign block_done = byte_done && byte_index == 2'd3 && word_index == 10'(block_words - 10'd1);
+
+    // Slot next state
+    logic [1:0]  next_state;
+    logic [14:0] next_count;
+    logic        next_drop_word;
+    logic [5:0]  next_word_pointer;
+    logic [15:0] next_first_word;
+    logic [7:0]  next_lost;
+    logic [15:0] next_written;
+    logic        write_byte;
+    logic        found;
+    logic        lose;
+    logic        overflow;
+
+    always_comb begin
+        next_state = slot_state;
+        next_count = count_plus;
+        next_drop_word = slot_drop_word;
+        next_word_pointer = slot_word_pointer;
+        next_first_word = slot_first_word;
+        write_byte = 1'b0;
+        found = 1'b0;
+        lose = 1'b0;
+        overflow = 1'b0;
+
+        case (slot_state)
+            ACQUIRE: begin
+                if (count_plus >= {5'd0, acq_length}) begin
+                    next_state = SEARCH;
+                    next_count = 15'd0;
+                end
+            end
+
+            SEARCH: begin
+                if (dropout) begin
+                    lose = 1'b1;
+                end else if (mark_found) begin
+                    next_state = DATA;
+                    next_count = 15'd0;
+                    found = 1'b1;
+                end else if (count_plus >= {5'd0, search_length}) begin
+                    lose = 1'b1;
+                end
+            end
+
+            DATA: begin
+                if (dropout) begin
+                    lose = 1'b1;
+                end else if (byte_done) begin
+                    if (byte_index == 2'd0) begin
+                        next_drop_word = buffer_full;
+                        overflow = buffer_full;
+                        write_byte = !buffer_full;
+                        if (!buffer_full)
+                            next_first_word[slot_word_pointer[3:0]] = word_index == 10'd0;
+                    end else begin
+                        write_byte = !slot_drop_word;
+                    end
+
+                    if (byte_index == 2'd3 && write_byte)
+                        next_word_pointer = slot_word_pointer + 6'd1;
+
+                    if (block_done) begin
+                        next_state = SEARCH;
+                        next_count = 15'd0;
+                    end
+                end
+            end
+
+            default: begin
+                next_count = slot_count;
+            end
+        endcase
+
+        if (lose) begin
+            next_state = ACQUIRE;
+            next_count = 15'd0;
+            next_drop_word = 1'b0;
+        end
+    end
+
+    assign next_lost = (lose && slot_lost != 8'hff) ? slot_lost + 8'd1 : slot_lost;
+    assign next_written = write_byte ? slot_written + 16'd1 : slot_written;
+
+    // Context update
+    // A disabled track is held in OFF with a clear counter and shift register. The word pointer,
+    // the lost count and the byte count live on across a disable.
+    logic [15:0] slot_hit;
+    logic [15:0] start;
+
+    always_comb begin
+        for (int t = 0; t < 16; t++) begin
+            slot_hit[t] = vb_valid && vb_track == 4'(t) && track_enable[t] && state[t] != OFF;
+            start[t] = track_enable[t] && state[t] == OFF;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int t = 0; t < 16; t++) begin
+                state[t] <= OFF;
+                count[t] <= 15'd0;
+                shift[t] <= 15'd0;
+                weak_run[t] <= 8'd0;
+                drop_word[t] <= 1'b0;
+                word_pointer[t] <= 6'd0;
+                first_word[t] <= 16'd0;
+                lost[t] <= 8'd0;
+                written[t] <= 16'd0;
+            end
+        end else begin
+            for (int t = 0; t < 16; t++) begin
+                if (!track_enable[t]) begin
+                    state[t] <= OFF;
+                    count[t] <= 15'd0;
+                    shift[t] <= 15'd0;
+                    weak_run[t] <= 8'd0;
+                    drop_word[t] <= 1'b0;
+                end else if (start[t]) begin
+                    state[t] <= ACQUIRE;
+                end else if (slot_hit[t]) begin
+                    state[t] <= next_state;
+                    count[t] <= next_count;
+                    shift[t] <= next_shift[14:0];
+                    weak_run[t] <= next_weak_run;
+                    drop_word[t] <= next_drop_word;
+                    word_pointer[t] <= next_word_pointer;
+                    first_word[t] <= next_first_word;
+                    lost[t] <= next_lost;
+                    written[t] <= next_written;
+                end
+            end
+        end
+    end
+
+    // Byte buffer write
+    logic slot_active;
+
+    assign slot_active = vb_valid && slot_enabled && slot_state != OFF;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            byte_write_enable <= 1'b0;
+            byte_write_address <= 10'd0;
+            byte_write_data <= 8'd0;
+        end else begin
+            byte_write_enable <= slot_active && write_byte;
+            byte_write_address <= {vb_track, slot_word_pointer[3:0], byte_index};
+            byte_write_data <= next_shift[7:0];
+        end
+    end
+
+    // Timing loop controls and events
+    logic [15:0] set_byte_overflow;
+    logic [15:0] set_sync_lost;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            restart <= 16'd0;
+            set_byte_overflow <= 16'd0;
+            set_sync_lost <= 16'd0;
+            sync_found_event <= 1'b0;
+            sync_lost_event <= 1'b0;
+            byte_overflow_event <= 1'b0;
+        end else begin
+            for (int t = 0; t < 16; t++) begin
+                restart[t] <= start[t] || (slot_hit[t] && lose);
+                set_byte_overflow[t] <= slot_hit[t] && overflow;
+                set_sync_lost[t] <= slot_hit[t] && lose;
+            end
+            sync_found_event <= slot_active && found;
+            sync_lost_event <= slot_active && lose;
+            byte_overflow_event <= slot_active && overflow;
+        end
+    end
+
+    // Sticky flags
+    // They sit on the ungated clock so that a clear still works while the engine clock is off.
+    // The set pulses come from the gated clock and are low whenever it stops, because no slot of
+    // a disabled track sets them and the gate closes only after every track is disabled.
+    always_ff @(posedge clk_free or negedge rst_n) begin
+        if (!rst_n) begin
+            byte_overflow <= 16'd0;
+            sync_lost <= 16'd0;
+        end else begin
+            byte_overflow <= (byte_overflow & ~clear_byte_overflow) | set_byte_overflow;
+            sync_lost <= (sync_lost & ~clear_sync_lost) | set_sync_lost;
+        end
+    end
+
+    // Status vectors
+    always_comb begin
+        for (int t = 0; t < 16; t++) begin
+            acquire[t] = state[t] == ACQUIRE;
+            sync_state[3*t +: 3] = {1'b0, state[t]};
+            write_pointer[6*t +: 6] = word_pointer[t];
+            block_first[16*t +: 16] = first_word[t];
+            lost_count[8*t +: 8] = lost[t];
+            byte_count[16*t +: 16] = written[t];
+        end
+    end
+
+endmodule

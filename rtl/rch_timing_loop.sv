@@ -1,0 +1,467 @@
+// Timing loop: for every track it slices the equalized sample, forms the Mueller-Muller timing error on early
+// decisions of the Viterbi detector (or on the slicer while acquiring), and filters it with a proportional-plus-
+// integral filter into the step of the track's next read position. We compensate the loop delay as the reference
+// documents do: the phase and the frequency term of every symbol go into the loop history SRAM, and the error is
+// corrected by the phase that the proportional terms of the last N symbols have added. The work is spread over five
+// stages (select, term, correct, error, filter) of about one adder each.
+module rch_timing_loop (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic [15:0] track_enable,
+    input  logic [15:0] acquire,
+    input  logic [15:0] restart,
+    input  logic [17:0] step_nominal,
+    input  logic [3:0]  ka,
+    input  logic [3:0]  kb,
+    input  logic [3:0]  ka_acq,
+    input  logic [3:0]  kb_acq,
+    input  logic [3:0]  loop_delay,
+    input  logic [3:0]  early_depth,
+    input  logic [3:0]  weak_level,
+    input  logic        combine_on,
+    input  logic [15:0] global_freq,
+
+    input  logic        eq_valid,
+    input  logic [3:0]  eq_track,
+    input  logic [9:0]  eq_z,
+    input  logic [18:0] vit_history,
+
+    output logic        tl_valid,
+    output logic [3:0]  tl_track,
+    output logic [18:0] tl_step,
+
+    output logic        ge_valid,
+    output logic [3:0]  ge_track,
+    output logic [10:0] ge_err,
+
+    output logic        weak_valid,
+    output logic [3:0]  weak_track,
+    output logic        weak_flag,
+
+    output logic        freq_valid,
+    output logic [3:0]  freq_track,
+    output logic [15:0] freq_nu,
+
+    output logic        history_write_enable,
+    output logic [7:0]  history_write_address,
+    output logic [31:0] history_write_data,
+    output logic        history_read_enable,
+    output logic [7:0]  history_read_address,
+    input  logic [31:0] history_read_data
+);
+
+    // eq_valid to tl_valid and freq_valid. The weak flag follows eq_valid by 1 cycle and the gain error by 2.
+    // Nothing inside reads it.
+    /* verilator lint_off UNUSEDPARAM */
+    localparam int LATENCY = 5;
+    /* verilator lint_on UNUSEDPARAM */
+
+    // Mueller-Muller term z * sign, with the sign coded as {negative, positive}
+    function automatic logic signed [10:0] signed_term(input logic signed [9:0] z, input logic [1:0] sign);
+        logic signed [10:0] wide;
+        wide = {z[9], z};
+        if (sign[0]) begin
+            return wide;
+        end else if (sign[1]) begin
+            return -wide;
+        end
+        return '0;
+    endfunction
+
+    // Slicer at +-32, coded as {negative, positive}
+    function automatic logic [1:0] slice(input logic signed [9:0] z);
+        return {z < -10'sd31, z > 10'sd31};
+    endfunction
+
+    // Register limits
+    logic [3:0] depth;
+    logic [3:0] delay;
+
+    assign depth = (early_depth > 4'd8) ? 4'd8 : early_depth;
+    assign delay = (loop_delay == 4'd0) ? 4'd1 : loop_delay;
+
+    // Per-track state
+    // The sample history and the loop state have no reset. past_count and fresh mask them until a track has
+    // written them after its start, which costs far fewer gates than clearing every bit.
+    logic [89:0]        past_z [16];
+    logic [3:0]         past_count [16];
+    logic [15:0]        fresh;
+    logic [15:0]        restart_pending;
+    logic [15:0]        phase [16];
+    logic [15:0]        phase_start [16];
+    logic signed [15:0] integrator [16];
+    logic signed [19:0] running_sum [16];
+    logic [3:0]         restart_count [16];
+    logic [3:0]         write_index [16];
+
+    // Loop delay in use
+    // A new N restarts the compensation of every track. Both the history address and the n < N test use the
+    // registered copy, so that a slot never mixes an entry read with one N and a test made with the other.
+    logic [3:0] delay_used;
+    logic       delay_changed;
+
+    assign delay_changed = delay != delay_used;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            delay_used <= 4'd4;
+        end else begin
+            delay_used <= delay;
+        end
+    end
+
+    // Select stage: sample history and early decisions
+    logic [89:0]        past;
+    logic [3:0]         fill;
+    logic               early;
+    logic [2:0]         newer_index;
+    logic [3:0]         older_index;
+    logic signed [9:0]  newer_past;
+    logic signed [9:0]  older_past;
+    logic [3:0]         decided;
+    logic [9:0]         magnitude;
+
+    assign past = past_z[eq_track];
+    assign fill = past_count[eq_track];
+    assign early = !acquire[eq_track] && depth != 4'd0;
+    assign newer_index = depth[2:0] - 3'd1;
+    assign older_index = early ? depth : 4'd0;
+    assign newer_past = fill > {1'b0, newer_index} ? past[10*newer_index +: 10] : '0;
+    assign older_past = fill > older_index ? past[10*older_index +: 10] : '0;
+    assign decided = 4'(vit_history >> newer_index);
+    assign magnitude = eq_z[9] ? -eq_z : eq_z;
+
+    logic               select_valid;
+    logic [3:0]         select_track;
+    logic               select_acquire;
+    logic               select_early;
+    logic signed [9:0]  select_newer;
+    logic signed [9:0]  select_older;
+    logic [1:0]         select_sign_newer;
+    logic [1:0]         select_sign_older;
+    logic [9:0]         select_magnitude;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            select_valid <= 1'b0;
+            select_track <= '0;
+        end else begin
+            select_valid <= eq_valid;
+            select_track <= eq_track;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        select_acquire <= acquire[eq_track];
+        select_early <= early;
+        select_newer <= early ? newer_past : eq_z;
+        select_older <= older_past;
+        select_sign_newer <= {!decided[0] && decided[2], decided[0] && !decided[2]};
+        select_sign_older <= {!decided[1] && decided[3], decided[1] && !decided[3]};
+        select_magnitude <= magnitude;
+    end
+
+    // Sample history update
+    always_ff @(posedge clk) begin
+        if (eq_valid) begin
+            past_z[eq_track] <= {past[79:0], eq_z};
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int t = 0; t < 16; t++) begin
+                past_count[t] <= '0;
+            end
+        end else begin
+            for (int t = 0; t < 16; t++) begin
+                if (!track_enable[t]) begin
+                    past_count[t] <= '0;
+                end else if (eq_valid && t == int'(eq_track) && past_count[t] != 4'd9) begin
+                    past_count[t] <= past_count[t] + 4'd1;
+                end
+            end
+        end
+    end
+
+    // Weak flag
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            weak_valid <= 1'b0;
+            weak_track <= '0;
+            weak_flag <= 1'b0;
+        end else begin
+            weak_valid <= eq_valid;
+            weak_track <= eq_track;
+            weak_flag <= magnitude < {3'd0, weak_level, 3'd0};
+        end
+    end
+
+    // History read of entry k - N
+    // The macro registers the address at the next edge, and its data is registered one cycle later for the
+    // correct stage with no logic in front.
+    assign history_read_enable = eq_valid;
+    assign history_read_address = {eq_track, write_index[eq_track] - delay_used};
+
+    // Term stage: Mueller-Muller terms and the track's loop state
+    logic [1:0]         sign_newer;
+    logic [1:0]         sign_older;
+    logic               state_fresh;
+    logic               restarting;
+    logic [15:0]        phase_now;
+    logic signed [15:0] integrator_now;
+    logic signed [19:0] sum_now;
+    logic [3:0]         count_now;
+    logic [15:0]        start_now;
+    logic signed [15:0] frequency_term;
+    logic signed [19:0] nominal;
+
+    assign sign_newer = select_early ? select_sign_newer : slice(select_newer);
+    assign sign_older = select_early ? select_sign_older : slice(select_older);
+
+    assign state_fresh = fresh[select_track];
+    assign restarting = state_fresh || restart_pending[select_track];
+    assign phase_now = state_fresh ? '0 : phase[select_track];
+    assign integrator_now = state_fresh ? '0 : integrator[select_track];
+    assign sum_now = restarting ? '0 : running_sum[select_track];
+    assign count_now = restarting ? '0 : restart_count[select_track];
+    assign start_now = restarting ? phase_now : phase_start[select_track];
+    assign frequency_term = combine_on ? global_freq : integrator_now;
+    assign nominal = {2'b00, step_nominal};
+
+    logic               term_valid;
+    logic [3:0]         term_track;
+    logic signed [10:0] term_newer;
+    logic signed [10:0] term_older;
+    logic [15:0]        term_phase;
+    logic [15:0]        term_start;
+    logic signed [19:0] term_sum;
+    logic [3:0]         term_count;
+    logic [3:0]         term_index;
+    logic               term_use_history;
+    logic signed [15:0] term_frequency;
+    logic signed [15:0] term_integrator;
+    logic signed [19:0] term_step_base;
+    logic [15:0]        term_phase_base;
+    logic [3:0]         term_proportional_shift;
+    logic [3:0]         term_integral_shift;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            term_valid <= 1'b0;
+            term_track <= '0;
+        end else begin
+            term_valid <= select_valid;
+            term_track <= select_track;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        term_newer <= signed_term(select_newer, sign_older);
+        term_older <= signed_term(select_older, sign_newer);
+        term_phase <= phase_now;
+        term_start <= start_now;
+        term_sum <= sum_now;
+        term_count <= count_now;
+        term_index <= write_index[select_track];
+        term_use_history <= count_now >= delay_used;
+        term_frequency <= frequency_term;
+        term_integrator <= integrator_now;
+        term_step_base <= nominal + 20'(frequency_term);
+        term_phase_base <= phase_now + frequency_term;
+        term_proportional_shift <= select_acquire ? ka_acq : ka;
+        term_integral_shift <= select_acquire ? kb_acq : kb;
+    end
+
+    // Gain error
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ge_valid <= 1'b0;
+            ge_track <= '0;
+            ge_err <= '0;
+        end else begin
+            ge_valid <= select_valid;
+            ge_track <= select_track;
+            ge_err <= select_magnitude > 10'd31 ? {1'b0, select_magnitude} - 11'd64 : '0;
+        end
+    end
+
+    // Track start and compensation restart
+    // Both flags are taken when the term stage reads the state. A restart that arrives in the same cycle stays
+    // pending for the next slot, because set wins over clear.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fresh <= '1;
+            restart_pending <= '0;
+        end else begin
+            for (int t = 0; t < 16; t++) begin
+                if (!track_enable[t]) begin
+                    fresh[t] <= 1'b1;
+                end else if (select_valid && t == int'(select_track)) begin
+                    fresh[t] <= 1'b0;
+                end
+
+                if (restart[t] || delay_changed) begin
+                    restart_pending[t] <= 1'b1;
+                end else if (select_valid && t == int'(select_track)) begin
+                    restart_pending[t] <= 1'b0;
+                end
+            end
+        end
+    end
+
+    // Correct stage: delay compensation from the history entry
+    logic [31:0]        history_data;
+    logic [15:0]        phase_old;
+    logic signed [15:0] frequency_old;
+    logic signed [11:0] detector_difference;
+    logic [15:0]        correction;
+    logic signed [19:0] sum_next;
+
+    always_ff @(posedge clk) begin
+        history_data <= history_read_data;
+    end
+
+    // Entries older than the last restart are replaced by the restart phase and a zero frequency.
+    assign phase_old = term_use_history ? history_data[31:16] : term_start;
+    assign frequency_old = term_use_history ? history_data[15:0] : '0;
+    assign detector_difference = 12'(term_newer) - 12'(term_older);
+    assign correction = phase_old - term_phase + term_sum[15:0];
+    assign sum_next = term_sum + 20'(term_frequency) - 20'(frequency_old);
+
+    always_ff @(posedge clk) begin
+        if (term_valid) begin
+            running_sum[term_track] <= sum_next;
+            restart_count[term_track] <= term_count == 4'd15 ? 4'd15 : term_count + 4'd1;
+            phase_start[term_track] <= term_start;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            for (int t = 0; t < 16; t++) begin
+                write_index[t] <= '0;
+            end
+        end else if (term_valid) begin
+            write_index[term_track] <= term_index + 4'd1;
+        end
+    end
+
+    // History write of entry k: the phase before this symbol's update and the frequency term it adds
+    assign history_write_enable = term_valid;
+    assign history_write_address = {term_track, term_index};
+    assign history_write_data = {term_phase, term_frequency};
+
+    logic               correct_valid;
+    logic [3:0]         correct_track;
+    logic signed [11:0] correct_difference;
+    logic signed [15:0] correct_correction;
+    logic signed [15:0] correct_integrator;
+    logic signed [19:0] correct_step_base;
+    logic [15:0]        correct_phase_base;
+    logic [3:0]         correct_proportional_shift;
+    logic [3:0]         correct_integral_shift;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            correct_valid <= 1'b0;
+            correct_track <= '0;
+        end else begin
+            correct_valid <= term_valid;
+            correct_track <= term_track;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        correct_difference <= detector_difference;
+        correct_correction <= correction;
+        correct_integrator <= term_integrator;
+        correct_step_base <= term_step_base;
+        correct_phase_base <= term_phase_base;
+        correct_proportional_shift <= term_proportional_shift;
+        correct_integral_shift <= term_integral_shift;
+    end
+
+    // Error stage: e' = 64 (z_m a_m-1 - z_m-1 a_m) + c
+    // e' stays within 18 bits (|e| <= 65536, |c| <= 32768), so the sum needs no saturation.
+    logic               error_valid;
+    logic [3:0]         error_track;
+    logic signed [17:0] error_value;
+    logic signed [15:0] error_integrator;
+    logic signed [19:0] error_step_base;
+    logic [15:0]        error_phase_base;
+    logic [3:0]         error_proportional_shift;
+    logic [3:0]         error_integral_shift;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            error_valid <= 1'b0;
+            error_track <= '0;
+        end else begin
+            error_valid <= correct_valid;
+            error_track <= correct_track;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        error_value <= {correct_difference, 6'd0} + 18'(correct_correction);
+        error_integrator <= correct_integrator;
+        error_step_base <= correct_step_base;
+        error_phase_base <= correct_phase_base;
+        error_proportional_shift <= correct_proportional_shift;
+        error_integral_shift <= correct_integral_shift;
+    end
+
+    // Filter stage: proportional and integral paths, step and phase
+    logic signed [17:0] proportional;
+    logic signed [17:0] integral;
+    logic signed [19:0] step_sum;
+    logic signed [18:0] integrator_sum;
+    logic signed [15:0] integrator_next;
+    logic [15:0]        phase_next;
+
+    assign proportional = error_value >>> error_proportional_shift;
+    assign integral = error_value >>> error_integral_shift;
+    assign step_sum = error_step_base + 20'(proportional);
+    assign phase_next = error_phase_base + proportional[15:0];
+    assign integrator_sum = 19'(error_integrator) + 19'(integral);
+
+    always_comb begin
+        if (integrator_sum > 19'sd32767) begin
+            integrator_next = 16'sd32767;
+        end else if (integrator_sum < -19'sd32768) begin
+            integrator_next = -16'sd32768;
+        end else begin
+            integrator_next = integrator_sum[15:0];
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (error_valid) begin
+            phase[error_track] <= phase_next;
+            integrator[error_track] <= integrator_next;
+        end
+    end
+
+    // Step return and frequency report
+    // The step cannot exceed 2^19 - 1 (STEP + f + p < 393216), so only a negative sum is clamped.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tl_valid <= 1'b0;
+            tl_track <= '0;
+            tl_step <= '0;
+            freq_valid <= 1'b0;
+            freq_track <= '0;
+            freq_nu <= '0;
+        end else begin
+            tl_valid <= error_valid;
+            tl_track <= error_track;
+            tl_step <= step_sum[19] ? '0 : step_sum[18:0];
+            freq_valid <= error_valid;
+            freq_track <= error_track;
+            freq_nu <= integrator_next;
+        end
+    end
+
+endmodule

@@ -1,0 +1,414 @@
+// 8-state noise-predictive Viterbi detector (PR4 target with a first-order predictor), one symbol of
+// one track per valid slot. We whiten the sample (W2 = 2z - p*2z'), form the nine distinct branch
+// metrics from W2 and p*W2, and run one add-compare-select on the track's 12-bit modulo path metrics
+// and 16-bit register-exchange survivors. The best path of each track is kept as the early-decision
+// vector for the timing loop, and its oldest bit goes to the sync control.
+module rch_viterbi (
+    input  logic        clk,
+    input  logic        rst_n,
+
+    input  logic [15:0] track_enable,
+    input  logic [7:0]  predictor,
+    input  logic [3:0]  weak_level,
+
+    input  logic        eq_valid,
+    input  logic [3:0]  eq_track,
+    input  logic [9:0]  eq_z,
+
+    output logic [18:0] vit_history,
+
+    output logic        vb_valid,
+    output logic [3:0]  vb_track,
+    output logic        vb_bit,
+    output logic        vb_weak
+);
+
+    // Symbols leave 8 cycles after they enter. The engine reads this figure, the unit does not.
+    /* verilator lint_off UNUSEDPARAM */
+    localparam int LATENCY = 8;
+    /* verilator lint_on UNUSEDPARAM */
+
+    // a < b for path metrics that wrap at 2^12
+    // Only the sign bit of the difference is used.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic logic metric_less(input logic [11:0] a, input logic [11:0] b);
+        logic [11:0] difference;
+
+        difference = a - b;
+        return difference[11];
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Per-track contexts
+    // The register files have no reset. A track that is disabled is marked fresh, and its next
+    // symbol reads zeros for every context, which is the track-start value.
+    logic [15:0]         fresh;
+    logic [9:0]          previous_z [16];
+    logic [95:0]         path_metric [16];
+    logic [127:0]        survivor [16];
+    logic [18:0]         best_path [16];
+
+    logic signed [7:0]   p;
+
+    assign p = predictor;
+
+    // Stage 0: context read, early vector
+    logic        s1_valid;
+    logic [3:0]  s1_track;
+    logic        s1_fresh;
+    logic [9:0]  s1_z;
+    logic [9:0]  s1_previous_z;
+
+    assign vit_history = fresh[eq_track] ? 19'd0 : best_path[eq_track];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            fresh <= 16'hffff;
+        end else begin
+            for (int t = 0; t < 16; t++) begin
+                if (!track_enable[t])
+                    fresh[t] <= 1'b1;
+                else if (eq_valid && eq_track == t[3:0])
+                    fresh[t] <= 1'b0;
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (eq_valid)
+            previous_z[eq_track] <= eq_z;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            s1_valid <= 1'b0;
+        else
+            s1_valid <= eq_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        s1_track <= eq_track;
+        s1_fresh <= fresh[eq_track];
+        s1_z <= eq_z;
+        s1_previous_z <= fresh[eq_track] ? 10'd0 : previous_z[eq_track];
+    end
+
+    // Stage 1: prediction product, weak flag
+    logic               s2_valid;
+    logic [3:0]         s2_track;
+    logic               s2_fresh;
+    logic               s2_weak;
+    logic signed [9:0]  s2_z;
+    logic signed [18:0] s2_prediction;
+
+    logic signed [9:0]  z1;
+    logic [9:0]         magnitude1;
+
+    assign z1 = s1_z;
+    assign magnitude1 = z1[9] ? 10'(-z1) : 10'(z1);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            s2_valid <= 1'b0;
+        else
+            s2_valid <= s1_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        s2_track <= s1_track;
+        s2_fresh <= s1_fresh;
+        s2_weak <= magnitude1 < {3'd0, weak_level, 3'd0};
+        s2_z <= z1;
+        s2_prediction <= p * $signed({s1_previous_z, 1'b0});
+    end
+
+    // Stage 2: whitened sample
+    logic               s3_valid;
+    logic [3:0]         s3_track;
+    logic               s3_fresh;
+    logic               s3_weak;
+    logic signed [12:0] s3_w2;
+
+    logic signed [12:0] rounded2;
+
+    assign rounded2 = 13'((s2_prediction + 19'sd64) >>> 7);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            s3_valid <= 1'b0;
+        else
+            s3_valid <= s2_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        s3_track <= s2_track;
+        s3_fresh <= s2_fresh;
+        s3_weak <= s2_weak;
+        s3_w2 <= 13'($signed({s2_z, 1'b0})) - rounded2;
+    end
+
+    // Stage 3: predictor times whitened sample
+    logic               s4_valid;
+    logic [3:0]         s4_track;
+    logic               s4_fresh;
+    logic               s4_weak;
+    logic [11:0]        s4_w2;
+    logic [18:0]        s4_pw;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            s4_valid <= 1'b0;
+        else
+            s4_valid <= s3_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        s4_track <= s3_track;
+        s4_fresh <= s3_fresh;
+        s4_weak <= s3_weak;
+        s4_w2 <= s3_w2[11:0];
+        s4_pw <= p * s3_w2;
+    end
+
+    // Target energies
+    // These follow the predictor register one cycle late. A predictor write therefore takes
+    // effect on whole symbols only when no track is running, which is how it is used.
+    logic [16:0] energy_p;
+    logic [16:0] energy_minus;
+    logic [16:0] energy_plus;
+
+    logic signed [9:0]  p_wide;
+    logic signed [9:0]  target_minus;
+    logic signed [9:0]  target_plus;
+
+    assign p_wide = 10'(p);
+    assign target_minus = 10'sd128 - p_wide;
+    assign target_plus = 10'sd128 + p_wide;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            energy_p <= 17'd0;
+            energy_minus <= 17'd0;
+            energy_plus <= 17'd0;
+        end else begin
+            energy_p <= p_wide * p_wide;
+            energy_minus <= target_minus * target_minus;
+            energy_plus <= target_plus * target_plus;
+        end
+    end
+
+    // Stage 4: branch metrics
+    // bm(u, v) = (T2^2 - 256*u*W2 + 2*v*p*W2) >>> 8 with T2 = 128u - pv, indexed by 3*(u+1) + (v+1).
+    // Only bits 19:8 of the sum reach the 12-bit path metrics, so the sum is formed modulo 2^20.
+    logic         s5_valid;
+    logic [3:0]   s5_track;
+    logic         s5_fresh;
+    logic         s5_weak;
+    logic [107:0] s5_branch;
+
+    logic [19:0]  w2_term;
+    logic [19:0]  pw_term;
+    logic [19:0]  energy [9];
+    logic [107:0] branch;
+
+    assign w2_term = {s4_w2, 8'd0};
+    assign pw_term = {s4_pw, 1'b0};
+
+    always_comb begin
+        energy[0] = 20'(energy_minus);
+        energy[1] = 20'd16384;
+        energy[2] = 20'(energy_plus);
+        energy[3] = 20'(energy_p);
+        energy[4] = 20'd0;
+        energy[5] = 20'(energy_p);
+        energy[6] = 20'(energy_plus);
+        energy[7] = 20'd16384;
+        energy[8] = 20'(energy_minus);
+    end
+
+    always_comb begin
+        for (int u = 0; u < 3; u++) begin
+            for (int v = 0; v < 3; v++) begin
+                logic [19:0] sum;
+
+                sum = energy[3*u+v];
+                if (u == 0)
+                    sum = sum + w2_term;
+                if (u == 2)
+                    sum = sum - w2_term;
+                if (v == 0)
+                    sum = sum - pw_term;
+                if (v == 2)
+                    sum = sum + pw_term;
+                branch[12*(3*u+v) +: 12] = sum[19:8];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            s5_valid <= 1'b0;
+        else
+            s5_valid <= s4_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        s5_track <= s4_track;
+        s5_fresh <= s4_fresh;
+        s5_weak <= s4_weak;
+        s5_branch <= branch;
+    end
+
+    // Stage 5: add-compare-select
+    // State s = {a(k-1), a(k-2), a(k-3)}. Next state n = {a(k), a(k-1), a(k-2)} has the predecessors
+    // {n[1:0], a(k-3)}, u = a(k) - a(k-2) and v = a(k-1) - a(k-3).
+    logic         s6_valid;
+    logic [3:0]   s6_track;
+    logic         s6_weak;
+    logic [95:0]  s6_metric;
+    logic [127:0] s6_survivor;
+
+    logic [95:0]  old_metric;
+    logic [127:0] old_survivor;
+    logic [95:0]  new_metric;
+    logic [127:0] new_survivor;
+
+    assign old_metric = s5_fresh ? 96'd0 : path_metric[s5_track];
+    assign old_survivor = s5_fresh ? 128'd0 : survivor[s5_track];
+
+    always_comb begin
+        for (int n = 0; n < 8; n++) begin
+            int          state0;
+            int          state1;
+            int          u;
+            int          v;
+            logic [11:0] candidate0;
+            logic [11:0] candidate1;
+
+            state0 = 2 * (n % 4);
+            state1 = state0 + 1;
+            u = 1 + n / 4 - n % 2;
+            v = 1 + (n / 2) % 2;
+            candidate0 = old_metric[12*state0 +: 12] + s5_branch[12*(3*u+v) +: 12];
+            candidate1 = old_metric[12*state1 +: 12] + s5_branch[12*(3*u+v-1) +: 12];
+
+            if (metric_less(candidate1, candidate0)) begin
+                new_metric[12*n +: 12] = candidate1;
+                new_survivor[16*n +: 16] = {old_survivor[16*state1 +: 15], 1'b1};
+            end else begin
+                new_metric[12*n +: 12] = candidate0;
+                new_survivor[16*n +: 16] = {old_survivor[16*state0 +: 15], 1'b0};
+            end
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (s5_valid) begin
+            path_metric[s5_track] <= new_metric;
+            survivor[s5_track] <= new_survivor;
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            s6_valid <= 1'b0;
+        else
+            s6_valid <= s5_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        s6_track <= s5_track;
+        s6_weak <= s5_weak;
+        s6_metric <= new_metric;
+        s6_survivor <= new_survivor;
+    end
+
+    // Stage 6: best state, first two levels
+    // Ties go to the lower state index at every level, so the tree picks the lowest index among
+    // equal minima.
+    logic        s7_valid;
+    logic [3:0]  s7_track;
+    logic        s7_weak;
+    logic [23:0] s7_metric;
+    logic [5:0]  s7_state;
+    logic [31:0] s7_survivor;
+
+    logic [47:0] pair_metric;
+    logic [11:0] pair_state;
+    logic [63:0] pair_survivor;
+    logic [23:0] quad_metric;
+    logic [5:0]  quad_state;
+    logic [31:0] quad_survivor;
+
+    always_comb begin
+        for (int i = 0; i < 4; i++) begin
+            if (metric_less(s6_metric[24*i+12 +: 12], s6_metric[24*i +: 12])) begin
+                pair_metric[12*i +: 12] = s6_metric[24*i+12 +: 12];
+                pair_state[3*i +: 3] = 3'(2*i+1);
+                pair_survivor[16*i +: 16] = s6_survivor[32*i+16 +: 16];
+            end else begin
+                pair_metric[12*i +: 12] = s6_metric[24*i +: 12];
+                pair_state[3*i +: 3] = 3'(2*i);
+                pair_survivor[16*i +: 16] = s6_survivor[32*i +: 16];
+            end
+        end
+
+        for (int i = 0; i < 2; i++) begin
+            if (metric_less(pair_metric[24*i+12 +: 12], pair_metric[24*i +: 12])) begin
+                quad_metric[12*i +: 12] = pair_metric[24*i+12 +: 12];
+                quad_state[3*i +: 3] = pair_state[6*i+3 +: 3];
+                quad_survivor[16*i +: 16] = pair_survivor[32*i+16 +: 16];
+            end else begin
+                quad_metric[12*i +: 12] = pair_metric[24*i +: 12];
+                quad_state[3*i +: 3] = pair_state[6*i +: 3];
+                quad_survivor[16*i +: 16] = pair_survivor[32*i +: 16];
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            s7_valid <= 1'b0;
+        else
+            s7_valid <= s6_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        s7_track <= s6_track;
+        s7_weak <= s6_weak;
+        s7_metric <= quad_metric;
+        s7_state <= quad_state;
+        s7_survivor <= quad_survivor;
+    end
+
+    // Stage 7: best state, best path, output bit
+    logic        final_less;
+    logic [2:0]  best_state;
+    logic [15:0] best_survivor;
+    logic [18:0] new_best_path;
+
+    assign final_less = metric_less(s7_metric[23:12], s7_metric[11:0]);
+    assign best_state = final_less ? s7_state[5:3] : s7_state[2:0];
+    assign best_survivor = final_less ? s7_survivor[31:16] : s7_survivor[15:0];
+    assign new_best_path = {best_survivor, best_state[0], best_state[1], best_state[2]};
+
+    always_ff @(posedge clk) begin
+        if (s7_valid)
+            best_path[s7_track] <= new_best_path;
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            vb_valid <= 1'b0;
+            vb_track <= 4'd0;
+            vb_bit <= 1'b0;
+            vb_weak <= 1'b0;
+        end else begin
+            vb_valid <= s7_valid;
+            vb_track <= s7_track;
+            vb_bit <= new_best_path[18];
+            vb_weak <= s7_weak;
+        end
+    end
+
+endmodule
