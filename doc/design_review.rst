@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, by working concrete cases through it
+(ordinary operation, limits and mode changes, and the budgets). A second review of the plan added the cases R2-1 to
+R2-6. Each row gives the failing case, its severity, the fix now in the specification (or why there is none) and the
+test or run that covers it. The status column says whether that test or run has been run on the design and with what
+result, and names the run record where there is one.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-01
+     - Slots assumed always full. A tape 0.1% slower than clk_rc/16 a track underflows the sample buffer after about
+       12 ms, and 0.1% faster overflows it, so the reader meets the word being written.
+     - high
+     - A slot is a ceiling. An empty slot carries valid 0 and every per-track state holds. Overflow drops the beat and
+       sets a sticky flag.
+     - Bench runs ``slow0p1`` (no overflow, no sync loss, every word checked) and ``fast1p`` (overflow flag, recovery
+       after clear).
+     - open
+   * - DR-02
+     - The engine clock gate also stopped the configuration flops, so the first coefficient writes were lost, and a
+       queued word was repeated after the last track was disabled under back-pressure.
+     - high
+     - Gated clock only for the processing pipeline. Intake, configuration, byte output and the byte buffer's read port
+       stay on the ungated clock. The gate closes 32 cycles after the last track is disabled.
+     - Bench run ``backpressure``: coefficient read-back of a disabled track, last track disabled with ``fmt_ready``
+       low.
+     - open
+   * - DR-03
+     - No rule held the formatter across a rate switch, so words were lost or repeated.
+     - high
+     - Interface rule: ``rate_legacy`` changes only after ``afe_valid`` and ``fmt_ready`` have been low for 2 cycles,
+       and both stay low until 8 clk_lo cycles after the change. STATUS shows the active clock.
+     - Bench run ``rate_switch`` with an assertion on the rule, and the rate-switch simulation (200 switches each way).
+     - open
+   * - DR-04
+     - The insertion budget left out the engine clock gate and under-counted the leaves, giving 3.26 to 3.70 ns against
+       the 3.2 ns cap.
+     - high
+     - Budget of 2.8 ns (2.95 ns with derate) with NAND-NAND muxes, a placed met4 trunk and 0.7 ns of leaves. Above
+       3.0 ns at the first tree, the gate is folded into a per-engine scan mux.
+     - First clock tree at ss, insertion script per clock pin and mode.
+     - not built yet
+   * - DR-05
+     - A centred mid-south gap left only 84 um for about 140 um of pins, the muxes and the trunk.
+     - high
+     - South row ordered sample buffer, gap of 780 to 900 um, loop history, byte buffer. North row at the same x.
+     - Global route of the placed design without overflow in the gap, and the floorplan check of pin sides.
+     - open
+   * - DR-06
+     - A loop history of phase and the track's own frequency does not cancel under frequency combining, leaving a
+       timing error of -0.03 sample at N = 15.
+     - high
+     - The history stores the frequency term actually added to the phase. The running sum adds and subtracts the same
+       bits, and phase differences are taken modulo 2^16.
+     - Model run of 10^6 symbols a track, N = 15, 0.3% offset, combining on, one track with a dropout.
+     - open
+   * - DR-07
+     - Keeping the last word read fails at 1.5 samples per symbol, because two words can be missing at once.
+     - medium
+     - Keep the higher-addressed word of each window. At most one read a slot for steps under 4 samples. Accepted ratio
+       1.0 to 2.0 samples per symbol.
+     - Sample-read unit test over 0.9 to 2.0 samples per symbol with jitter, every window against the model.
+     - open
+   * - DR-08
+     - A short ``aresetn`` while the clk_rc side held acknowledge high let the next read complete at once with stale
+       data.
+     - medium
+     - Each side's synchronizer of the other side's handshake resets to busy. A transfer in flight at ``rst_n``
+       completes with SLVERR and is not applied later.
+     - Bench run ``resets``: one-cycle ``aresetn`` during an access at both rates, then a read in the first cycle after
+       reset, and the same for ``rst_n``.
+     - open
+   * - DR-09
+     - Logic power was taken as 40 mW, but the context flops alone take about 36 mW, so a grid sized for 50 mA lands
+       near 5% drop.
+     - medium
+     - Grid sized for 48 mW of SRAMs and at least 100 mW of logic.
+     - Power of the first netlist on the workload, and early IR on the placed design.
+     - open
+   * - DR-10
+     - Several port-1 pins do not face the logic, and the row ends had no channels.
+     - medium
+     - Channels of at least 45 um on every macro edge with pins. The floorplan script checks every macro pin's access.
+     - Global route overflow per channel, and the floorplan check.
+     - open
+   * - DR-11
+     - The SRAM half-cycle read left about 3.8 ns for the wire, and the gain stage needs two cycles.
+     - medium
+     - Window cut in cycle 2, gain in cycles 5 and 6, one spare cycle.
+     - Placed timing at ss of the loop path and the SRAM read paths.
+     - open
+   * - DR-12
+     - ``cells = 74,000`` lets synthesis reach 111,000 cells.
+     - medium
+     - Kept as a ceiling against runaway synthesis. The size target is the placed instance count against 37,000.
+     - First synthesis and placement counts.
+     - open
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R2-1
+     - A reset at legacy rate forced the rate mux to clk_hi, so the datapath restarted on clk_hi and the first
+       transfers after reset were sampled by the wrong clock.
+     - high
+     - The rate mux clears both sides on ``rst_n``, so clk_rc is stopped during reset and starts on the clock that
+       ``rate_legacy`` selects.
+     - Bench run ``resets`` (``rst_n`` at legacy rate, first transfers after it), rate-switch simulation.
+     - open
+   * - R2-2
+     - After ``rst_n`` at legacy rate the aclk side raised a request before the clk_rc side had sampled it low, so
+       both sides waited for each other.
+     - high
+     - The clk_rc side raises a ready flag once it has seen the request low. While the aclk side sees it low, accesses
+       end with SLVERR and no request is raised.
+     - Bench run ``resets``: AXI access waiting while ``rst_n`` rises, at both rates.
+     - open
+   * - R2-3
+     - ``aresetn`` during a bridge write cleared the address and data while the clk_rc side was still applying them.
+     - high
+     - Payload registers of the bridge have no reset and load only when a new transfer starts.
+     - Bench run ``resets``: one-cycle ``aresetn`` during a write, then a read of that register.
+     - open
+   * - R2-4
+     - ``rst_n`` in test mode cleared the scan side of the scan muxes, so the first shift pulses were lost.
+     - high
+     - ``rst_n`` reaches neither scan mux. Each side is cleared asynchronously by ``test_mode`` (functional side while
+       it is high, scan side while it is low).
+     - Scan shift simulation with an ``rst_n`` pulse between load and unload.
+     - not built yet
+   * - R2-5
+     - After a track restart the loop-delay running sum subtracted history terms that were never added, leaving a
+       constant error.
+     - medium
+     - At each track start, entry to acquisition or change of N, the sum is cleared and a count restarts. Until it
+       reaches N, the starting phase and a zero frequency term stand in for the history read.
+     - Timing-loop unit test with N = 8 after a run, and N changed while running.
+     - open
+   * - R2-6
+     - No mode checks hold between the aclk and clk_rc trees in a scan capture cycle, where one scan_clk edge drives
+       both roots.
+     - medium
+     - A capture-mode hold check (``test_mode`` = 1, ``scan_en`` = 0, scan_clk on both roots, no crossing exceptions)
+       at both corners, with delay cells on the crossings that fail.
+     - Capture-mode hold analysis on the routed design.
+     - not built yet

@@ -1,0 +1,9 @@
+walvis-rch
+==========
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   design_review

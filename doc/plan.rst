@@ -1,0 +1,877 @@
+walvis-rch specification
+========================
+
+walvis-rch is the read channel of a linear tape drive controller. It takes the ADC samples of all 32 head tracks,
+recovers symbol timing and gain per track, equalizes, detects the data with an 8-state noise-predictive Viterbi
+detector, finds the sync mark of each block and hands the detected bytes to the formatter. The block is built flat in
+sky130hd with six SRAM macros. One layout closes at 83.33 MHz for current cartridges (full rate), at 55.56 MHz for older
+ones (legacy rate) and at 25 MHz for scan shift.
+
+Two engines do the work. Each serves 16 tracks in a fixed rotation, one track per cycle of the datapath clock clk_rc,
+so each track gets one symbol slot in 16 cycles. Engine 0 serves tracks 0 to 15 and engine 1 tracks 16 to 31. The
+context of a track (read position, gain, equalizer delay line, loop filter, path metrics, sync state) is kept in flops,
+and each engine has three SRAMs: a sample buffer, a loop history and a byte buffer. With two engines the block handles
+two symbols a cycle, which is 166.7 Msymbol/s at full rate or 5.21 Msymbol/s per track.
+
+Follow one symbol through an engine. The sample read picks the four ADC samples around the track's read position, the
+interpolator computes the signal at the fractional position, and the gain stage and the equalizer shape it to the PR4
+target. The timing loop compares the equalized sample with early decisions of the Viterbi detector, filters the
+Mueller-Muller timing error and moves the read position for the track's next symbol. The detector's decided bits go to
+the sync control, which finds the sync mark and packs the bits of the block into bytes in the byte buffer. The byte
+output reads whole 32-bit words back out, and the formatter port merges the words of both engines onto one stream.
+
+The ports and registers are specified in :doc:`interface`. Review findings are cited by their ids (DR-01, R2-1 and so on)
+from :doc:`design_review`.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 40 30
+
+   * - Module
+     - Clock
+     - Work
+     - Main state per track, or widths
+   * - ``rch_afe_port``
+     - clk_rc
+     - Port register for the AFE beat, steered to an engine by ``afe_track[4]``.
+     - 32-bit beat, 5-bit track
+   * - ``rch_intake``
+     - engine, ungated
+     - Writes each beat as one word into the track's 32-word ring (sample buffer port 0) and drops beats of disabled
+       or full tracks.
+     - 6-bit write pointer, sticky overflow flag
+   * - ``rch_sample_read``
+     - engine, gated
+     - Slot counter, read position, read decision (port 1), window cut and the slot-valid rule.
+     - 24-bit position, 32-bit kept word with 6-bit index
+   * - ``rch_interp``
+     - engine, gated
+     - 4-tap cubic Lagrange interpolator over 32 phases.
+     - 8-bit samples, 9-bit Q1.7 taps, 10-bit output
+   * - ``rch_gain``
+     - engine, gated
+     - Digital gain and its loop.
+     - 16-bit u2.14 gain, 10-bit output
+   * - ``rch_equalizer``
+     - engine, gated
+     - Symbol-rate FIR of ``EQ_TAPS`` taps with coefficients per track.
+     - ``EQ_TAPS`` - 1 past inputs of 10 bits, 10-bit Q2.8 taps
+   * - ``rch_timing_loop``
+     - engine, gated
+     - Slicer, Mueller-Muller detector on early decisions, PI filter with loop-delay compensation, loop history
+       ports.
+     - 16-bit phase, 16-bit integrator, 20-bit running sum, 4-bit restart count, 16-bit start phase, 9 past samples
+   * - ``rch_viterbi``
+     - engine, gated
+     - 8-state NPML detector with register-exchange survivors.
+     - 8 x 12-bit path metrics, 8 x 16-bit survivors, 19-bit best path, 10-bit previous sample
+   * - ``rch_sync_ctrl``
+     - engine, gated (flags ungated)
+     - Acquisition and sync state machine, byte assembly, byte buffer port 0.
+     - 2-bit state, 15-bit counter, 15-bit shift register, 8-bit weak run, 6-bit word pointer, 16 first-word bits,
+       8-bit lost count, 16-bit byte count
+   * - ``rch_byte_out``
+     - engine, ungated
+     - Round robin over tracks with a complete word, reads its 4 bytes (port 1), 2-entry word queue.
+     - 6-bit read pointer
+   * - ``rch_engine_regs``
+     - engine, ungated
+     - Engine and track registers, read-back merge, W1C clear pulses, SYMBOLS and WORDS counters.
+     - taps, combining weight
+   * - ``rch_freq_combine``
+     - clk_rc
+     - Weighted sum of the 32 track frequencies into the global estimate.
+     - 32 x 16-bit frequency, 25-bit sum, 16-bit estimate
+   * - ``rch_fmt_port``
+     - clk_rc
+     - Round robin over the two engines, skid register, registered stream outputs.
+     -
+   * - ``rch_top_regs``
+     - clk_rc
+     - Global registers, interrupt status, read-back merge and decode error.
+     -
+   * - ``rch_axi_regs``
+     - aclk
+     - AXI4-Lite slave, one access at a time, ID register.
+     -
+   * - ``rch_cfg_bridge``
+     - aclk and clk_rc
+     - Four-phase request and acknowledge between the AXI slave and the clk_rc registers.
+     - 
+   * - ``rch_clock_mux``
+     - own inputs
+     - Glitch-free 2:1 clock mux of kit cells, as ``u_rate_mux``, ``u_rc_scan_mux`` and ``u_aclk_scan_mux``.
+     -
+   * - ``rch_clock_gate``, ``rch_sync``, ``rch_reset_sync``
+     - wrappers
+     - Engine clock gate (``sdlclkp``), two-flop synchronizer, reset synchronizer.
+     -
+
+``rch_engine`` holds one engine and is instanced as ``u_engine0`` and ``u_engine1``. It adds no delay registers of its
+own, so the schedule below is the sum of the units' ``LATENCY`` values. The SRAM wrappers are ``rch_sample_buffer``,
+``rch_loop_history`` and ``rch_byte_buffer``, each around one kit macro named ``u_sram``.
+
+Numeric formats
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 10 56
+
+   * - Quantity
+     - Bits
+     - Format
+   * - ADC sample
+     - 8
+     - signed integer
+   * - Read position
+     - 24
+     - unsigned 8.16 samples, modulo 256, held as tau - 1.0 so that its integer part is the window start
+   * - Interpolation phase mu
+     - 5
+     - top bits of the position fraction, in 1/32 sample
+   * - Interpolator output x, gain output y, equalizer output z
+     - 10
+     - signed integer, saturated. The PR4 levels of z are -64, 0 and +64.
+   * - Gain g
+     - 16
+     - unsigned u2.14, its top 10 bits (u2.8) used in the multiply
+   * - Equalizer tap
+     - 10
+     - signed Q2.8
+   * - Predictor p
+     - 8
+     - signed Q0.7
+   * - STEP (nominal samples per symbol)
+     - 18
+     - unsigned u2.16
+   * - Step to the sample read
+     - 19
+     - unsigned u3.16, negative sums clamped to 0
+   * - Phase phi, start phase
+     - 16
+     - 2^-16 sample, modulo 2^16
+   * - Integrator nu, frequency term f, global estimate G
+     - 16
+     - signed, 2^-16 sample per symbol
+   * - Timing error e, e'
+     - 18
+     - signed, 2^-16 sample
+   * - Running sum S
+     - 20
+     - signed, 2^-16 sample
+   * - Path metric
+     - 12
+     - unsigned, compared modulo 2^12
+
+Schedule and loop bound
+-----------------------
+
+The timing loop of a track must close within one rotation. The step computed from symbol k sets the read of symbol
+k + 1, which starts 16 cycles after the read of symbol k. The table gives the built schedule, with cycles counted from
+the cycle in which the slot counter names track t. The units' ``LATENCY`` values are 3 (sample read, slot start to
+window), 2 (interpolator), 2 (gain), 3 (equalizer) and 5 (timing loop, equalized sample to step), so the step is
+registered at the end of cycle 14 and lands in the position at the end of cycle 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 68
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 0
+     - ``rch_sample_read``
+     - Window start, phase, availability and read decision from t's position and kept word. The port 1 address goes to
+       the sample buffer.
+   * - 1
+     - sample buffer
+     - The macro takes the address on the rising edge. Read data is valid after the falling edge.
+   * - 2
+     - ``rch_sample_read``
+     - Read data is registered with no logic in front. The window is cut from the kept word and the read word.
+   * - 3, 4
+     - ``rch_interp``
+     - Tap lookup and four products, then sum and rounding.
+   * - 5, 6
+     - ``rch_gain``
+     - Gain read and two partial products, then sum, rounding and saturation.
+   * - 7 to 9
+     - ``rch_equalizer``
+     - Delay line and tap read, products, then sum, rounding and saturation.
+   * - 10
+     - ``rch_timing_loop``, select
+     - Slicer or early decisions, weak flag, loop history read of entry k - N. The Viterbi detector takes the same
+       sample.
+   * - 11
+     - term
+     - Mueller-Muller terms, the track's loop state, frequency term and loop gains.
+   * - 12
+     - correct
+     - History data registered, delay correction and running sum, history write of entry k, gain error out.
+   * - 13
+     - error
+     - e' = e + c.
+   * - 14
+     - filter
+     - Proportional and integral paths, new phase and integrator, step.
+   * - 15
+     - ``rch_sample_read``
+     - The registered step is added to t's position.
+   * - 16
+     -
+     - Cycle 0 of t's next slot reads with the new position.
+
+Cycle 15 gives the wire between the timing loop and the sample read a cycle of its own, so there is no spare cycle in
+the rotation. The gain loop closes with room to spare. The gain error leaves in cycle 12, the new gain is written at
+the end of cycle 13 and the track's next gain read is in cycle 21. Off the loop, the Viterbi detector takes cycles 10 to 17,
+the sync control works in cycle 18 and the byte is written to the byte buffer from cycle 19.
+
+Every stage is one clk_rc cycle of 12 ns at full rate. At the slow corner, 0.36 ns of uncertainty and the flop's setup
+leave about 11 ns for logic and wire. The SRAM read stages are shorter because read data comes after the falling edge.
+From that edge 6.0 ns remain, less 0.36 ns uncertainty, 0.58 ns read delay with the 10% derate, 0.6 ns of skew and
+about 0.65 ns of setup and OCV, which leaves about 3.8 ns for the wire to the register (DR-11). The SRAMs have typical
+views only, so this figure is an estimate. The rotation has no spare cycle, so a loop stage that misses timing is
+rebalanced with its neighbours rather than given another register. No multicycle path is used.
+
+Slot-valid rule
+~~~~~~~~~~~~~~~
+
+A slot is a ceiling, not a promise (DR-01). When the window that the position asks for is not yet in the sample
+buffer, the slot goes out empty. It carries a valid bit of 0 down the pipeline, and all per-track state of the units
+behind it (position, gain, delay line, loop state, path metrics, sync state) holds. The tape's symbol rate per track can
+therefore be anything up to clk_rc/16, which is 5.21 Msymbol/s at full rate and 3.47 Msymbol/s at legacy rate, with 1.0
+to 2.0 ADC samples per symbol.
+
+For window start s the samples are s to s + 3, in words w0 = s >> 2 and w1 = (s + 3) >> 2, and the window straddles two
+words when s is not a multiple of 4. A word w is available when it has been counted by the intake, that is when
+(written - w - 1) mod 64 < 32. Each track keeps the higher-addressed word of its last window (DR-07), and the read
+decision is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Kept word
+     - Read on port 1
+     - Slot
+   * - w0, window in one word
+     - none
+     - full
+   * - w0, window straddles, w1 available
+     - w1, which becomes the kept word
+     - full
+   * - w0, window straddles, w1 not available
+     - none
+     - empty
+   * - w1, window straddles (after a stall)
+     - w0, kept word stays w1
+     - full
+   * - neither, w0 available
+     - w0, which becomes the kept word
+     - empty
+   * - neither, w0 not available
+     - none
+     - empty
+
+A slot therefore reads at most one word, for any step under 4 samples. At 1.0 to 2.0 samples per symbol the empty
+cases occur at a track's start and when the tape runs slower than the slots.
+
+Signal processing
+-----------------
+
+Interpolator
+~~~~~~~~~~~~
+
+The interpolator gives the signal at s + 1 + mu/32 from the four samples x(s) to x(s+3), with cubic Lagrange taps for
+m = mu in 0 to 31:
+
+.. math::
+
+   h_0 = \frac{-m(m-32)(m-64)}{6 \cdot 32^3},\;
+   h_1 = \frac{(m+32)(m-32)(m-64)}{2 \cdot 32^3},\;
+   h_2 = \frac{-(m+32)m(m-64)}{2 \cdot 32^3},\;
+   h_3 = \frac{(m+32)m(m-32)}{6 \cdot 32^3}
+
+Each tap is rounded to the Q1.7 integer H_i = round(128 h_i), half away from zero, by a constant function at
+elaboration, so the 32-phase table is plain logic. The output is
+
+.. math::
+
+   x = \Bigl(\sum_{i=0}^{3} H_i\, x_{s+i} + 64\Bigr) \gg 7
+
+The taps of any phase add up to at most 160/128 in magnitude, so x fits 10 bits without saturation.
+
+Gain loop
+~~~~~~~~~
+
+Each track has a gain g in u2.14, loaded with GAIN.initial << 6 while the track is disabled. The sample is scaled as
+y = sat10((x g[15:6] + 128) >>> 8). The gain error comes from the equalized sample against the PR4 level of 64,
+err = :math:`|z| - 64` when :math:`|z| > 31` and 0 otherwise, and the update is g = clamp(g - ((err << 8) >>> kg), 0, 65535).
+
+Equalizer
+~~~~~~~~~
+
+z = sat10((sum over i of c_i y(k-i) + 128) >>> 8) for i = 0 to ``EQ_TAPS`` - 1, with the track's taps c_i. The
+delay line shifts on valid slots only and is cleared while the track is disabled. ``EQ_TAPS`` is 6 as planned and may be
+set from 4 to 8.
+
+Timing loop
+~~~~~~~~~~~
+
+The slicer decides d(z) = +1 for z > 31, -1 for z < -31 and 0 otherwise. While tracking, with a decision depth D of 1 to 8,
+the timing error is taken on early decisions of the Viterbi detector for symbol m = k - D. The detector's best path of
+the track gives the bits a(m) to a(m-3), the PR4 symbols are s(m) = a(m) - a(m-2) and s(m-1) = a(m-1) - a(m-3), and
+the samples z(m) and z(m-1) come from the track's 9-entry history of past z. While a track acquires, or with D = 0, the
+slicer is used instead, with z(m) = z(k) and s = d(z). The Mueller-Muller detector gives
+
+.. math::
+
+   e_k = 64\,\bigl(z_m\, s_{m-1} - z_{m-1}\, s_m\bigr)
+
+in units of 2^-16 sample. Its magnitude reaches 65,536, so e takes 18 bits.
+
+The loop filter is proportional plus integral. The loop history compensates the loop delay as described in
+"Compensation of PLL Loop Delay in Read Channels for Tape Storage Systems" (section II, the circuits of Figs. 2 and 3,
+per channel). "Impact of Loop Delay on the Performance of Gardner Timing Recovery" (section III) shows how the
+mean-square phase error of a feedback timing loop grows with the delay, which is why we close the loop within one
+rotation and compensate what the decision depth adds. For symbol k of a track, with loop delay N of 1 to 15 and the
+history entry of symbol k - N holding phi(k-N) and f(k-N):
+
+.. math::
+
+   c_k &= \bigl[\phi_{k-N} - \phi_k + S_k\bigr] \bmod 2^{16}, \qquad S_k = \sum_{j=1}^{N} f_{k-j} \\
+   e'_k &= e_k + c_k \\
+   p_k &= e'_k \gg k_a, \qquad \nu_{k+1} = \mathrm{sat}_{16}\bigl(\nu_k + (e'_k \gg k_b)\bigr) \\
+   \phi_{k+1} &= (\phi_k + f_k + p_k) \bmod 2^{16}, \qquad \mathrm{step}_k = \max(0,\ \mathrm{STEP} + f_k + p_k)
+
+c is read as a signed 16-bit number, and the shifts are arithmetic. The loop gains are ka and kb while tracking and
+ka_acq and kb_acq while acquiring. The frequency term f(k) is the track's integrator nu(k), or the global estimate G when
+cross-track combining is on. The history entry written for symbol k is the phase before the update and the frequency
+term actually added, {phi(k), f(k)}, and the running sum follows as S(k+1) = S(k) + f(k) - f(k-N).
+
+Since phi(k) - phi(k-N) is the sum of f + p over the last N symbols, the correction is
+
+.. math::
+
+   c_k = -\sum_{j=1}^{N} p_{k-j} \pmod{2^{16}},
+
+which is minus the sum of the proportional path's outputs over the last N symbols. That is alpha times the sum of the
+last N loop-filter inputs, subtracted, as in Fig. 3. The equality is exact in the RTL, because the running sum adds and later subtracts the same
+stored bits and the phase difference is taken modulo 2^16 (DR-06). The delay to compensate is set mostly by the
+decision depth. The loop-delay compensation paper reports (section IV) that a mismatch of a few symbols between the actual and the assumed
+delay does not affect the performance.
+
+Cross-track frequency combining follows the frequency-combining scheme of section III (Fig. 6(b)), with the hybrid
+compensation of Fig. 8. The global estimate is used for the frequency term and each track keeps its own phase for the
+phase term. ``rch_freq_combine`` holds the latest integrator of each of the 32 tracks. A scan of 32 cycles, one track a
+cycle, forms
+
+.. math::
+
+   G = \mathrm{sat}_{16}\Bigl(\Bigl(\sum_{t\ \mathrm{active}} w_t\, \nu_t\Bigr) \gg W\Bigr)
+
+in a 25-bit sum over the tracks that are enabled and in SEARCH or DATA, with the 4-bit weight w of each track and the
+shift W from COMBINE. G is held for the next 32 cycles and goes to both engines. Because the history stores the term
+actually added, the correction stays exact when G differs from the track's integrator.
+
+Restart of the running sum
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After a restart the history holds entries that the running sum never added, so they must not be subtracted (R2-5). A
+restart sets the start phase to the current phase and clears S and the restart count n. Until n reaches N, the start
+phase and a zero frequency term stand in for the history entry, so c(k) is minus the proportional output since the
+restart. The count saturates at 15. A restart happens when:
+
+- a track starts, which also clears its phase and integrator,
+- a track returns to ACQUIRE after a loss of sync,
+- a write to LOOP changes N, which restarts all tracks of that engine.
+
+Restart requests are held as pending per track and are taken at the track's next valid slot. The timing loop keeps a
+registered copy of N, and both the history address and the n < N test use that copy, so that a slot cannot mix an
+entry read with one N and a test made with the other.
+
+Viterbi detector
+~~~~~~~~~~~~~~~~
+
+The detector works on the PR4 target with a first-order noise predictor. The state is s = {a(k-1), a(k-2), a(k-3)}, and
+a branch with the new bit a(k) leads to {a(k), a(k-1), a(k-2)}. With u = a(k) - a(k-2) and v = a(k-1) - a(k-3), the
+whitened sample and the branch target are
+
+.. math::
+
+   W_2 = 2 z_k - \bigl((2 p\, z_{k-1} + 64) \gg 7\bigr), \qquad T_2 = 128 u - p v
+
+and the branch metric drops the W2 squared term that all branches share:
+
+.. math::
+
+   \mathrm{bm}(u, v) = \bigl(T_2^2 - 2 W_2 T_2\bigr) \gg 8
+   = \bigl(T_2^2 - 256\, u\, W_2 + 2\, v\, p\, W_2\bigr) \gg 8
+
+T2 squared takes only the values (128 - p)^2, 128^2, (128 + p)^2, p^2 and 0. The unit keeps the three that depend on p
+in registers, forms p W2 once per symbol and builds the nine distinct metrics with adds. Only bits 19 to 8 of each sum
+reach the 12-bit path metrics, so the sums are formed modulo 2^20.
+
+The add-compare-select compares modulo 2^12 (a < b when (a - b) mod 2^12 >= 2^11) and a tie picks a(k-3) = 0. Survivors
+are register-exchange, 16 bits per state. The best state after the ACS is the minimum metric, and a tie picks the lower
+state index. The best path of each track is stored as a 19-bit vector with a(k) in bit 0, a(k-1) and a(k-2) in bits 1
+and 2 and the best survivor above. The timing loop reads it as its early decisions at the track's next symbol, and
+bit 18 is the decided bit that goes to the sync control. The detector has 8 stages, and a track's next symbol arrives
+16 cycles after its last, so the ACS needs no bypass. At a track's start the path metrics, survivors and previous sample
+read as zero.
+
+Sync control and byte path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each track walks OFF, ACQUIRE, SEARCH and DATA. ACQUIRE lasts ACQ.length symbols. In SEARCH each decided bit is
+shifted in and the last 16 bits are compared with SYNC.mark, and a match within SYNC.tolerance bit errors starts DATA
+with byte 0 at the next bit. SEARCH gives up after ACQ.search symbols. In DATA the bits are packed MSB first, and after
+BLOCK.length words the track returns to SEARCH for the next block's mark. A run of BLOCK.dropout weak symbols in SEARCH
+or DATA also counts as lost sync, where a symbol is weak when :math:`|z|` is below 8 times the BLOCK weak level. A loss of sync counts in the track's lost count, sets
+its sticky flag and sends the track back to ACQUIRE with a restart of the timing loop.
+
+The byte buffer is kept in whole words. Byte i of a word goes to byte address {track, word pointer, i}, and the word
+pointer that the byte output sees moves only when byte 3 is written. A word whose first byte finds the track's 16 words
+unread is dropped whole and sets the sticky byte overflow flag, and each word read out belongs to one block. Bytes of a
+word left incomplete by a loss of sync are not published. The first word of a block is marked per word slot, and the
+byte output passes the mark on as ``fmt_first``.
+
+``rch_byte_out`` serves tracks that have a complete unread word in round robin. It reads the 4 bytes one per cycle,
+assembles the word with byte 0 in bits 7:0 and pushes it into a 2-entry queue, and it starts a word only when the queue
+has room. ``rch_fmt_port`` takes the words of both engines in round robin and keeps a skid register, so that
+``fmt_ready`` reaches only flop enables. The stream needs one word in 16 cycles at full throughput.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 28 20 20 18
+
+   * - Memory
+     - Macro
+     - Port 0 (write)
+     - Port 1 (read)
+     - Address
+   * - sample buffer
+     - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - ``rch_intake``, ungated clock
+     - ``rch_sample_read``, gated clock
+     - {track, word[4:0]}
+   * - loop history
+     - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - ``rch_timing_loop``, gated clock
+     - ``rch_timing_loop``, gated clock
+     - {track, entry[3:0]}
+   * - byte buffer
+     - ``sky130_sram_1kbyte_1rw1r_8x1024_8``
+     - ``rch_sync_ctrl``, gated clock
+     - ``rch_byte_out``, ungated clock
+     - {track, word[3:0], byte[1:0]}
+
+Each engine has one of each. Port 0 only writes and port 1 only reads, and both clock pins are branches of clk_rc.
+Inputs are registered on the rising edge, a write takes place at the falling edge and read data is valid after the
+falling edge, where it is registered at the next rising edge with no logic in front. The design does not depend on what a
+read returns when it meets a write to the same word in the same cycle. Our simulation models return the old word, and
+the pointer rules below keep that case from happening in all three memories.
+
+Sample buffer
+   Each track has a 32-word ring. The intake writes a beat at its write pointer only while the ring holds fewer than 32
+   words counted from w0, the oldest word that the track's position still needs. Otherwise the beat is dropped and the
+   sticky overflow flag is set. The count that the sample read sees follows the pointer one cycle late, at the edge at
+   which the macro captures the write. The reader therefore addresses only words whose write has been captured, and
+   the writer never reaches w0 or w1.
+
+Loop history
+   Each track has 16 entries indexed by a write counter per track. Port 1 reads entry k - N in cycle 10 and port 0 writes
+   entry k in cycle 12. With N from 1 to 15 the two cannot be the same word, and other tracks use other addresses.
+
+Byte buffer
+   Each track has 16 words of 4 bytes. The sync control writes into the word at its word pointer, which the byte output
+   does not read until the pointer has moved past it. A word is dropped when the pointer is 16 words ahead of the read
+   pointer, so the writer never enters the word being read.
+
+Registers and the configuration bridge
+--------------------------------------
+
+``rch_axi_regs`` is the AXI4-Lite slave on aclk. It answers the ID register itself and passes all other accesses
+through ``rch_cfg_bridge`` into clk_rc, where ``rch_top_regs`` and the ``rch_engine_regs`` of both engines decode it in
+one cycle. The per-track configuration flops sit in the engine that owns the track, on its ungated clock, so they can be
+written and read back while the track is disabled (DR-02).
+
+The bridge is a four-phase handshake. The aclk side raises a request level and the clk_rc side answers with an
+acknowledge level, and each level crosses through an ``rch_sync`` pair. A transfer's payload is held in registers with
+no reset (address, write data, strobes and direction on the aclk side, read data and error on the clk_rc side). They
+are loaded only when a new transfer starts, after the other side has been seen idle. A reset of one side therefore
+cannot corrupt a transfer that the other side is still applying (R2-3). Each side's synchronizer of the other side's level
+resets to the busy value, so no transfer starts or replays until the other side has been seen idle (DR-08).
+
+The clk_rc side also drives a ready flag. ``rst_n`` clears it, and it is set once the clk_rc side has seen the request
+low. The flag crosses to aclk through a synchronizer of its own, which resets to 0. While the aclk side sees it low, a new
+access is refused and one in flight is ended, both with SLVERR and without a request being raised, so neither side
+waits for the other after a reset at either rate (R2-2). The visible rules are in :doc:`interface`.
+
+The crossings carry levels only. Each level needs at least two destination cycles to pass, and the payload is stable
+for that time, so the payload paths are bounded by ``set_max_delay -ignore_clock_latency`` of 12.0 ns with no hold
+check. The same bound covers ``rate_legacy``, ``rst_n`` and ``aresetn``, which enter through synchronizers.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 18 18
+
+   * - Clock
+     - Period
+     - Source
+     - Setup uncertainty
+     - Hold uncertainty
+   * - clk_hi
+     - 12.0 ns
+     - controller PLL, full rate
+     - 0.36 ns
+     - 0.05 ns
+   * - clk_lo
+     - 18.0 ns
+     - second PLL output, legacy rate, asynchronous to clk_hi
+     - 0.54 ns
+     - 0.05 ns
+   * - aclk
+     - 24.0 ns
+     - clk_hi halved in the controller
+     - 0.8 ns
+     - 0.05 ns
+   * - scan_clk
+     - 40.0 ns
+     - test pin
+     - 1.2 ns
+     - 0.05 ns
+
+clk_hi and clk_lo meet in ``u_rate_mux``, whose output goes through ``u_rc_scan_mux`` to become clk_rc. aclk goes
+through ``u_aclk_scan_mux`` to become the internal aclk tree. clk_rc is a net, not a clock of its own. All modes
+define the four clocks, because the mux flops run on their input clocks in each mode, and no clock is generated on a mux
+output. The mode is chosen by case analysis on the Q pins of the muxes' falling-edge enable flops and on ``test_mode``
+and ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 18 52
+
+   * - Mode
+     - clk_rc
+     - aclk tree
+     - Case analysis
+   * - full
+     - clk_hi
+     - aclk
+     - ``u_rate_mux`` side a on, side b off. Both scan muxes side a on, side b off.
+   * - legacy
+     - clk_lo
+     - aclk
+     - ``u_rate_mux`` side a off, side b on. Both scan muxes side a on, side b off.
+   * - shift
+     - scan_clk
+     - scan_clk
+     - Both scan muxes side a off, side b on. ``test_mode`` = 1 and ``scan_en`` = 1.
+
+Glitch-free clock mux
+~~~~~~~~~~~~~~~~~~~~~
+
+``rch_clock_mux`` has two clock inputs, an asynchronous select and an asynchronous active-high clear for each side. A
+side wants the output when the select points to it and the other side's enable is low. A kit flop on the side's rising
+edge samples that condition, and a second kit flop on its falling edge gives the side's enable. An enable therefore
+changes only while its own clock is low, and the output, built as a NAND-NAND of kit cells, shows only whole high
+phases of the selected clock. The shortest clk_rc phase is half a clk_hi period, 6.0 ns. The flops and gates are kit
+cells with fixed instance names (``u_en_a_rise``, ``u_en_a_fall``, ``u_en_b_rise``, ``u_en_b_fall``, ``u_gate_a``,
+``u_gate_b``, ``u_out``), so that the constraints can name their pins.
+
+A switch first stops the old side. Its rising-edge flop samples the select within one old-clock cycle, plus one more
+if the sample resolves late, and the falling-edge flop follows half a cycle later. The new side then samples within one
+new-clock cycle, again plus one if it resolves late, enables half a cycle later and gives its first rising edge after
+another half cycle. By this count clk_rc pauses for at most 84 ns (switching from clk_lo to clk_hi or back), which is
+4.7 clk_lo cycles against the 8 allowed. The datapath simply pauses with the clock. The rate-switch
+simulation measures the pause and the shortest phase over 200 switches each way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Instance
+     - Side a
+     - Side b
+     - Clear a
+     - Clear b
+   * - ``u_rate_mux``
+     - clk_hi
+     - clk_lo (``rate_legacy``)
+     - ``~rst_n``
+     - ``~rst_n``
+   * - ``u_rc_scan_mux``
+     - rate mux output
+     - scan_clk (``test_mode``)
+     - ``test_mode``
+     - ``~test_mode``
+   * - ``u_aclk_scan_mux``
+     - aclk
+     - scan_clk (``test_mode``)
+     - ``test_mode``
+     - ``~test_mode``
+
+``rst_n`` clears both sides of the rate mux, so clk_rc stops during the reset and starts on the clock that
+``rate_legacy`` selects when ``rst_n`` rises. The datapath cannot restart on clk_hi at legacy rate (R2-1). ``rst_n``
+reaches neither scan mux. Each scan mux side is cleared by ``test_mode`` alone, because a functional clock may be
+stopped on a tester and a reset during test must not drop shift pulses (R2-4). The rate mux's side b enable is
+synchronized into clk_rc and read as STATUS.legacy_active. The rule that the controller follows around a switch is in
+:doc:`interface`.
+
+Engine clock gates
+~~~~~~~~~~~~~~~~~~
+
+Each engine has an ungated and a gated copy of clk_rc. The gated copy comes from one ``rch_clock_gate`` per engine
+(``sky130_fd_sc_hd__sdlclkp_1``, with ``scan_en`` on SCE) and drives the processing pipeline from the sample read to the
+sync control, with the sample buffer's read port, both loop history ports and the byte buffer's write port. The ungated
+copy drives the intake with the sample buffer's write port, the engine registers, the sync control's sticky flags, the
+byte output and the byte buffer's read port, so configuration writes and queued words never wait on the gate (DR-02).
+
+The gate enable is a register. It is high while any track of the engine is enabled and falls 32 cycles after the last
+one is disabled, so that the pipeline drains first and each unit sees its tracks disabled for two rotations. Out of
+reset the drain count starts full, so the gate is open for the first 32 cycles.
+
+Resets
+------
+
+Both resets assert asynchronously and are released through ``rch_reset_sync``, two kit flops that release on the
+second edge of their clock. In ``test_mode`` the synchronizer is bypassed, so that scan controls all asynchronous
+resets.
+
+``rst_n`` alone
+   resets the whole clk_rc domain: both engines with their configuration and status, the global registers, the frequency
+   combiner, the port registers and the clk_rc side of the bridge. It also stops clk_rc through the rate mux. The SRAM
+   contents are not cleared, but all pointers and restart counts start again, so nothing written before the reset is
+   read after it. The aclk side keeps running. It answers ID and ends all other accesses with SLVERR while the ready
+   flag is low. A transfer in flight when ``rst_n`` asserts ends with SLVERR and is not applied later, because the
+   clk_rc side waits to see the request low before it accepts another. Only a transfer whose acknowledge had already
+   crossed ends with OKAY, and its register is then reset with the rest.
+
+``aresetn`` alone
+   resets the AXI slave and the aclk side of the bridge, including the ``irq`` synchronizer. The datapath keeps running
+   with its configuration. A transfer in flight is applied intact or not at all, because the payload registers have no
+   reset, and its response is lost. After the release no access is accepted until the bridge has been seen idle.
+
+Power-up needs both. The visible timing after each reset is given in :doc:`interface`.
+
+Scan
+----
+
+The block has full scan in 16 chains, stitched after placement by ``flow/scan_stitch.tcl``. Each flop becomes its
+kit scan twin except the clock-mux flops and the synchronizer stages (``u_stage1`` and ``u_stage2`` of ``rch_sync`` and
+``rch_reset_sync``). Those stay plain, so that case analysis and the crossing checks still find them by name and scan
+never drives a clock select. A chain that crosses between the clk_rc and aclk roots does so through a lockup latch.
+
+In test mode both scan muxes put scan_clk on both roots, the reset synchronizers are bypassed and ``scan_en`` opens
+both engine clock gates while shifting. The RTL ties ``scan_out`` to 0 and leaves ``scan_in`` open, and scan insertion
+wires the chains to them. The scan ports are timed in shift with the tester's 16 ns. In full and legacy mode nothing
+samples ``scan_in`` and nothing outside reads ``scan_out``, but the kit's scan flops still check their SCD pins, so both
+keep the 12.0 ns bound of the static pins instead of a port budget.
+
+A capture cycle drives both roots from one scan_clk edge, with no crossing exceptions in force, so a capture-mode hold
+check (``test_mode`` = 1, ``scan_en`` = 0) is run at both corners and delay cells are added where it fails (R2-6). A
+shift simulation runs all 16 chains, with an ``rst_n`` pulse between load and unload.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle sized for 46% utilization of cells and macros over the core. Samples enter on the west
+edge and the stream leaves on the east. Clocks, AXI4-Lite, resets, rate and scan pins sit at mid-south under the clock
+spine.
+
+::
+
+    north +--------------------------------------------------------------------+
+          | [sample buffer 0]      gap      [loop history 0]  [byte buffer 0]  |
+          | engine 0: read, interp, gain, EQ -> timing loop -> Viterbi -> sync |
+     west | AFE -> rch_afe_port      rch_freq_combine      rch_fmt_port -> fmt | east
+          | engine 1: read, interp, gain, EQ -> timing loop -> Viterbi -> sync |
+          | [sample buffer 1]  pins, muxes  [loop history 1]  [byte buffer 1]  |
+    south +--------------------------------------------------------------------+
+
+Engine 0's macros form a row along the north edge and engine 1's along the south edge. In each row the sample buffer is
+at the west end, where samples enter, the byte buffer at the east end, where the stream leaves, and the loop history
+60 um west of the byte buffer, east of the die's centre line near the timing loop. Each engine's data therefore flows
+west to east along its band, and its logic lies between its row and the middle of the die. The gap between the sample
+buffer and the loop history of the south row holds the mid-south pins, the clock muxes and the clock trunk (DR-05). The
+north row uses the same x positions, so that the two engines time alike.
+
+Port 1 (``dout1`` and most of ``addr1``) faces the logic, so the north macros are mirrored (MX) and the south macros
+are in R0. Port 0 and some ``addr1`` pins lie on the other edges, so each macro keeps a channel of at least 45 um on
+any edge that carries pins, the die edge included, and macros in a row stand at least 60 um apart (DR-10). A hard halo
+of 5 um keeps cells off the macro edges, and soft blockages keep the channels to wiring while buffers can still
+legalize into them. ``flow/floorplan.tcl`` finds the macros by query, sizes the outline from the netlist and places
+them. It checks that every macro pin has an open access track.
+
+Core size
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 20 25
+
+   * - Macro
+     - Size
+     - Area
+     - Two engines
+   * - sample buffer
+     - 683.1 x 416.54 um
+     - 0.2845 mm2
+     - 0.569 mm2
+   * - loop history
+     - 479.78 x 397.5 um
+     - 0.1907 mm2
+     - 0.381 mm2
+   * - byte buffer
+     - 455.3 x 446.46 um
+     - 0.2033 mm2
+     - 0.407 mm2
+   * - total
+     -
+     -
+     - 1.357 mm2
+
+The cells are estimated at 0.50 to 0.65 mm2, of which about 16,000 scan flops at 26 um2 take 0.42 mm2. At 46%, the
+core is (1.357 + 0.50) / 0.46 = 4.04 mm2 to (1.357 + 0.65) / 0.46 = 4.36 mm2. With the 1.6:1 proportion that is a core of
+about 2542 x 1589 um to 2642 x 1651 um.
+
+The row must fit its macros, channels and gap. Its width is 45 + 683.1 + g + 479.78 + 60 + 455.3 + 45 um, which is
+1768.2 um plus the gap g. The core width above leaves a gap of 774 to 874 um. The gap was planned at 780 to 900 um, and
+the low end needs at least 0.51 mm2 of cells. Below that the gap is a few microns short, which still leaves it more than
+three times the width of the pin region. The outline is fixed at RTL freeze from the measured netlist, and the placed
+figures are measured in runs/.
+
+Vertically, each row takes 45 um of edge channel, the tallest macro (446.46 um) and 45 um of channel toward the logic,
+536.5 um in all. Two rows leave 516 to 578 um of height between them for the logic, which also fills each row's gap. The
+die adds a margin of 12 sites (5.52 um) on the west and east and 2 rows (5.44 um) on the north and south for the pins.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 10 40
+
+   * - Edge
+     - Ports
+     - Pins
+     - Placement
+   * - west
+     - ``afe_*``
+     - 38
+     - within 80 um of the centre line
+   * - east
+     - ``fmt_*``
+     - 40
+     - within 80 um of the centre line
+   * - south, centre
+     - ``aclk``, ``clk_hi``, ``clk_lo``, ``scan_clk``
+     - 4
+     - on met2 at -4, -1, +1 and +4 tracks from the die's vertical axis
+   * - south
+     - ``s_axi_*``, ``irq``, ``scan_*``, ``test_mode``, ``rst_n``, ``aresetn``, ``rate_legacy``
+     - 150
+     - within 120 um of the die's vertical axis
+
+150 pins at 1.38 um take 207 um, inside the 240 um region, and the region lies inside the gap for all core sizes above.
+clk_hi and clk_lo sit two tracks apart, so that their nets to the rate mux are alike. Signals route on met1 to met4,
+and met5 carries power only.
+
+Clock insertion
+---------------
+
+The insertion cap is 3.2 ns from each clock pin to each of its sinks, SRAM clock pins included, in all three modes. The far sinks
+are the north-west sample buffer's clock pins, about 2.7 mm from the mid-south pins. The budget at the slow corner for
+the gated path to them is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Segment
+     - Delay
+   * - pin nets
+     - 0.1 ns
+   * - rate mux and scan mux, NAND-NAND, in series
+     - 0.4 ns
+   * - engine clock gate
+     - 0.4 ns
+   * - placed trunk of ``clkbuf_16`` on met4 with a double-width rule
+     - 1.2 ns
+   * - leaf levels
+     - 0.7 ns
+   * - total
+     - 2.8 ns
+   * - with the 5% late derate
+     - 2.95 ns
+
+That leaves 0.25 ns against the cap (DR-04). If the first clock tree measures more than 3.0 ns, the engine gate is
+folded into a per-engine copy of the scan mux, with the engine enable latched into its functional select, which takes
+about 0.4 ns out of the series path. The aclk tree is small and stays near mid-south.
+
+Full-rate and legacy insertion differ only between the clk_hi and clk_lo pins and the rate mux, so the port registers
+see the same tree at both rates. The 0.25 ns allowed between the two covers only the two pin nets and the two input
+gates of the rate mux, which are built alike.
+Skew is held to 0.6 ns in clk_rc and aclk. Our insertion script measures insertion per clock pin and mode, skew at
+the port registers and the full-to-legacy difference, and the figures are kept in runs/.
+
+Power and IR drop
+-----------------
+
+For IR analysis each SRAM counts as 8 mW, 48 mW for the six. The context flops alone, about 9,400 bits at 0.046 pJ a
+cycle each, take 9,400 x 0.046 pJ x 83.33 MHz = 36 mW at full rate, so the logic is planned at 100 mW or more (DR-09).
+148 mW at 1.8 V is 82 mA, and the grid is sized for 85 mA per rail. The first netlist's power on the sustained workload
+replaces this estimate.
+
+The limit is 3% static drop per rail, 54 mV. The block is one flat level, so the whole limit applies from its met5
+supply pins down to the cells, and a chip-level grid above it must be budgeted separately.
+
+The grid has met1 rails of 0.48 um on all rows, met4 straps of 1.6 um every 54.4 um and met5 straps of 3.2 um every
+108.8 um, connected met1 to met4 and met4 to met5. Each SRAM's vccd1 and vssd1 ring is reached from met5 over the
+macro, and each macro spans at least three met5 straps. Over a core of about 2600 x 1630 um, 85 mA is a current density
+J of 2.0e-8 A/um2. A strap of width w and sheet resistance Rs, fed at both ends over a length L and carrying the band P
+of one same-net pitch, drops J P Rs L^2 / (8 w) at its middle:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 20 20
+
+   * - Layer
+     - Width, pitch, length
+     - Rs
+     - Drop
+   * - met5
+     - 3.2 um, 108.8 um, 2600 um (fed at the west and east ends)
+     - 0.0285 ohm/sq
+     - 16 mV
+   * - met4
+     - 1.6 um, 54.4 um, 108.8 um between met5 straps
+     - 0.047 ohm/sq
+     - 0.05 mV
+   * - met1
+     - 0.48 um, 5.44 um, 54.4 um between met4 straps
+     - 0.125 ohm/sq
+     - 0.01 mV
+
+The estimate is about 16 mV, under 1% of 1.8 V and a third of the limit. Early IR on the placed design and static IR
+on the routed design are measured in runs/.
+
+Size
+----
+
+The planned total is about 40,000 cells, near the 37,000 placed instances of the requirement, with the equalizer the
+largest single lever (about 5,000 cells at 6 taps). The first synthesis counts the cells, and ``EQ_TAPS`` is then set to
+come nearest the size target within 4 to 8. The sign-off limit of 74,000 cells is a ceiling against runaway synthesis
+only, because timing-driven mapping on sky130hd can give 1.8 times the cells of a default mapping (DR-12). The placed
+instance count against 37,000 is measured in runs/.
