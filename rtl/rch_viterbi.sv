@@ -1,8 +1,8 @@
 // 8-state noise-predictive Viterbi detector (PR4 target with a first-order predictor), one symbol of
 // one track per valid slot. We whiten the sample (W2 = 2z - p*2z'), form the nine distinct branch
 // metrics from W2 and p*W2, and run one add-compare-select on the track's 12-bit modulo path metrics
-// and 16-bit register-exchange survivors. The best path of each track is kept as the early-decision
-// vector for the timing loop, and its oldest bit goes to the sync control.
+// and 16-bit register-exchange survivors. Track contexts sit in 16-deep rings that move with the slot
+// rotation, and the best path of each track is kept there as the early-decision vector.
 module rch_viterbi (
     input  logic        clk,
     input  logic        rst_n,
@@ -39,44 +39,43 @@ module rch_viterbi (
     endfunction
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // Per-track contexts
-    // The register files have no reset. A track that is disabled is marked fresh, and its next
-    // symbol reads zeros for every context, which is the track-start value.
-    logic [15:0]         fresh;
-    logic [9:0]          previous_z [16];
-    logic [95:0]         path_metric [16];
-    logic [127:0]        survivor [16];
-    logic [18:0]         best_path [16];
+    // Ring lengths
+    // The slot track advances by one every cycle, so a context written back d cycles after it is
+    // read needs 16 - d ring registers. The best path is read in stage 0 and written at the end of
+    // stage 7.
+    localparam int BEST_STAGE = 7;
+    localparam int BEST_LENGTH = 16 - BEST_STAGE;
 
     logic signed [7:0]   p;
 
     assign p = predictor;
 
-    // Stage 0: context read, early vector
-    logic        s1_valid;
-    logic [3:0]  s1_track;
-    logic        s1_fresh;
-    logic [9:0]  s1_z;
-    logic [9:0]  s1_previous_z;
+    // Stage 0: track start flag, previous sample, early vector
+    // A track that is disabled as its slot passes is marked fresh, and its next symbol reads zeros
+    // for every context, which is the track-start value.
+    logic [15:0]  fresh;
+    logic [9:0]   previous_z [16];
+    logic [18:0]  best_path [BEST_LENGTH];
 
-    assign vit_history = fresh[eq_track] ? 19'd0 : best_path[eq_track];
+    logic         s1_valid;
+    logic [3:0]   s1_track;
+    logic         s1_fresh;
+    logic [9:0]   s1_z;
+    logic [9:0]   s1_previous_z;
+
+    assign vit_history = fresh[15] ? 19'd0 : best_path[BEST_LENGTH-1];
 
     always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             fresh <= 16'hffff;
-        end else begin
-            for (int t = 0; t < 16; t++) begin
-                if (!track_enable[t])
-                    fresh[t] <= 1'b1;
-                else if (eq_valid && eq_track == t[3:0])
-                    fresh[t] <= 1'b0;
-            end
-        end
+        else
+            fresh <= {fresh[14:0], !track_enable[eq_track] || (fresh[15] && !eq_valid)};
     end
 
     always_ff @(posedge clk) begin
-        if (eq_valid)
-            previous_z[eq_track] <= eq_z;
+        previous_z[0] <= eq_valid ? eq_z : previous_z[15];
+        for (int i = 1; i < 16; i++)
+            previous_z[i] <= previous_z[i-1];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -88,9 +87,9 @@ module rch_viterbi (
 
     always_ff @(posedge clk) begin
         s1_track <= eq_track;
-        s1_fresh <= fresh[eq_track];
+        s1_fresh <= fresh[15];
         s1_z <= eq_z;
-        s1_previous_z <= fresh[eq_track] ? 10'd0 : previous_z[eq_track];
+        s1_previous_z <= fresh[15] ? 10'd0 : previous_z[15];
     end
 
     // Stage 1: prediction product, weak flag
@@ -202,7 +201,6 @@ module rch_viterbi (
     // Only bits 19:8 of the sum reach the 12-bit path metrics, so the sum is formed modulo 2^20.
     logic         s5_valid;
     logic [3:0]   s5_track;
-    logic         s5_fresh;
     logic         s5_weak;
     logic [107:0] s5_branch;
 
@@ -254,7 +252,6 @@ module rch_viterbi (
 
     always_ff @(posedge clk) begin
         s5_track <= s4_track;
-        s5_fresh <= s4_fresh;
         s5_weak <= s4_weak;
         s5_branch <= branch;
     end
@@ -262,6 +259,9 @@ module rch_viterbi (
     // Stage 5: add-compare-select
     // State s = {a(k-1), a(k-2), a(k-3)}. Next state n = {a(k), a(k-1), a(k-2)} has the predecessors
     // {n[1:0], a(k-3)}, u = a(k) - a(k-2) and v = a(k-1) - a(k-3).
+    logic [95:0]  path_metric [16];
+    logic [127:0] survivor [16];
+
     logic         s6_valid;
     logic [3:0]   s6_track;
     logic         s6_weak;
@@ -273,8 +273,8 @@ module rch_viterbi (
     logic [95:0]  new_metric;
     logic [127:0] new_survivor;
 
-    assign old_metric = s5_fresh ? 96'd0 : path_metric[s5_track];
-    assign old_survivor = s5_fresh ? 128'd0 : survivor[s5_track];
+    assign old_metric = path_metric[15];
+    assign old_survivor = survivor[15];
 
     always_comb begin
         for (int n = 0; n < 8; n++) begin
@@ -302,12 +302,22 @@ module rch_viterbi (
         end
     end
 
+    // Path context ring
+    // The first ring register is also the stage 6 pipeline register. A fresh track's context is
+    // cleared one register ahead of the ACS, which keeps the clear off the ACS path.
     always_ff @(posedge clk) begin
-        if (s5_valid) begin
-            path_metric[s5_track] <= new_metric;
-            survivor[s5_track] <= new_survivor;
+        path_metric[0] <= s5_valid ? new_metric : old_metric;
+        survivor[0] <= s5_valid ? new_survivor : old_survivor;
+        for (int i = 1; i < 15; i++) begin
+            path_metric[i] <= path_metric[i-1];
+            survivor[i] <= survivor[i-1];
         end
+        path_metric[15] <= s4_fresh ? 96'd0 : path_metric[14];
+        survivor[15] <= s4_fresh ? 128'd0 : survivor[14];
     end
+
+    assign s6_metric = path_metric[0];
+    assign s6_survivor = survivor[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -319,8 +329,6 @@ module rch_viterbi (
     always_ff @(posedge clk) begin
         s6_track <= s5_track;
         s6_weak <= s5_weak;
-        s6_metric <= new_metric;
-        s6_survivor <= new_survivor;
     end
 
     // Stage 6: best state, first two levels
@@ -392,9 +400,13 @@ module rch_viterbi (
     assign best_survivor = final_less ? s7_survivor[31:16] : s7_survivor[15:0];
     assign new_best_path = {best_survivor, best_state[0], best_state[1], best_state[2]};
 
+    // Best path ring
+    // The vector is rewritten in every slot, valid or not. An empty slot carries the unchanged
+    // context through stages 6 and 7, so the selection above gives back the stored vector.
     always_ff @(posedge clk) begin
-        if (s7_valid)
-            best_path[s7_track] <= new_best_path;
+        best_path[0] <= new_best_path;
+        for (int i = 1; i < BEST_LENGTH; i++)
+            best_path[i] <= best_path[i-1];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin

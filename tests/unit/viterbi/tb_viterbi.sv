@@ -4,6 +4,9 @@
 module tb_viterbi;
 
     localparam int MAX_CYCLES = 65536;
+    localparam int CLEAR_STAGE = 4;
+    localparam int ACS_STAGE = 5;
+    localparam int BEST_STAGE = 7;
 
     logic        clk;
     logic        rst_n;
@@ -52,6 +55,7 @@ module tb_viterbi;
     int          history_mismatches;
     int          bit_errors;
     int          checked_bits;
+    int          rotation_errors;
 
     initial begin
         if (!$value$plusargs("dir=%s", directory))
@@ -77,13 +81,13 @@ module tb_viterbi;
         history_mismatches = 0;
         bit_errors = 0;
         checked_bits = 0;
+        rotation_errors = 0;
 
-        repeat (3) @(negedge clk);
-        rst_n = 1'b1;
-        repeat (2) @(negedge clk);
-
-        for (int n = 0; n < cycles + 10; n++) begin
+        // The slot track rotates from the first cycle on, as in the engine.
+        for (int n = -32; n < cycles + 10; n++) begin
             @(negedge clk);
+            if (n == -27)
+                rst_n = 1'b1;
 
             // Outputs of the symbol that entered 8 cycles ago
             if (vb_valid) begin
@@ -110,28 +114,39 @@ module tb_viterbi;
             end
 
             // Next slot
-            if (n < cycles) begin
+            eq_track = 4'(n);
+            if (n >= 0 && n < cycles) begin
                 track_enable = stimulus[n][49:34];
                 eq_valid = stimulus[n][33];
-                eq_track = stimulus[n][32:29];
                 eq_z = stimulus[n][28:19];
+                if (stimulus[n][32:29] != eq_track)
+                    rotation_errors++;
             end else begin
                 eq_valid = 1'b0;
             end
             #1;
-            if (n < cycles && eq_valid && vit_history != stimulus[n][18:0]) begin
+            if (n >= 0 && n < cycles && eq_valid && vit_history != stimulus[n][18:0]) begin
                 history_mismatches++;
                 if (history_mismatches < 10)
                     $display("cycle %0d: track %0d history %h, model %h", n, eq_track, vit_history,
                              stimulus[n][18:0]);
             end
+
+            // The contexts at the ring taps must belong to the pipeline's track.
+            if (n >= 0 && (dut.s4_track != 4'(n - CLEAR_STAGE) || dut.s5_track != 4'(n - ACS_STAGE)
+                           || dut.s7_track != 4'(n - BEST_STAGE))) begin
+                rotation_errors++;
+                if (rotation_errors < 10)
+                    $display("cycle %0d: stage tracks %0d %0d %0d off the rotation", n, dut.s4_track,
+                             dut.s5_track, dut.s7_track);
+            end
         end
 
         if (next_output != symbols)
             mismatches++;
-        $display("%s: %0d symbols, %0d output mismatches, %0d history mismatches, %0d of %0d decisions wrong",
-                 directory, next_output, mismatches, history_mismatches, bit_errors, checked_bits);
-        if (mismatches != 0 || history_mismatches != 0 || bit_errors != 0)
+        $display("%s: %0d symbols, %0d output, %0d history and %0d rotation mismatches, %0d of %0d decisions wrong",
+                 directory, next_output, mismatches, history_mismatches, rotation_errors, bit_errors, checked_bits);
+        if (mismatches != 0 || history_mismatches != 0 || bit_errors != 0 || rotation_errors != 0)
             $fatal(1, "FAIL");
         $display("PASS");
         $finish;

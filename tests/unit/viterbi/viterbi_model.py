@@ -4,6 +4,7 @@
 import argparse
 import os
 import random
+import shutil
 
 MASK12 = 0xFFF
 LATENCY = 8
@@ -63,7 +64,7 @@ def clip10(x):
     return max(-512, min(511, x))
 
 
-def make_case(name, p, sigma, noise_pole, check_bits, symbols, seed, weak_level, outdir):
+def make_case(name, p, sigma, noise_pole, check_bits, disables, symbols, seed, weak_level, outdir):
     rng = random.Random(seed)
     tracks = 16
     bits = [[] for _ in range(tracks)]
@@ -75,19 +76,18 @@ def make_case(name, p, sigma, noise_pole, check_bits, symbols, seed, weak_level,
     stim = []
     expect = []
     cycle = 0
-    disable_from = symbols * 4
-    disable_to = disable_from + 600
 
     while min(sent) < symbols:
         track = cycle % tracks
-        if disable_from <= cycle < disable_to:
-            enable = 0xFFFF & ~(1 << 3)
-        else:
-            enable = 0xFFFF
-        if cycle == disable_from:
-            detector[3].restart()
-            bits[3] = []
-            since_start[3] = 0
+        enable = 0xFFFF
+        for offset, length in disables:
+            start = symbols * 4 + offset
+            if start <= cycle < start + length:
+                enable = 0xFFFF & ~(1 << 3)
+            if cycle == start:
+                detector[3].restart()
+                bits[3] = []
+                since_start[3] = 0
         enabled = (enable >> track) & 1
         valid = enabled and sent[track] < symbols and rng.random() < 0.93
         z = 0
@@ -123,22 +123,61 @@ def make_case(name, p, sigma, noise_pole, check_bits, symbols, seed, weak_level,
     print("%s: %d cycles, %d symbols, model bit errors %d" % (name, len(stim), len(expect), model_errors))
 
 
+# Track 3 is disabled for each (offset from cycle 4 * symbols, length). The register interface keeps
+# a track off for at least 17 cycles, and the short windows start at three slot phases of track 3.
+LONG_DISABLE = [(0, 600)]
+SHORT_DISABLES = [(0, 17), (3005, 17), (6004, 17)]
+
 CASES = [
-    # name, p (Q0.7), sigma, noise pole, decisions checked against the sent bits
-    ("noiseless_p0", 0, 0.0, 0.0, True),
-    ("noisy_p0", 0, 8.0, 0.0, True),
-    ("noisy_p038", 38, 8.0, 0.3, True),
-    ("stress_pm50", -50, 40.0, 0.0, False),
+    # name, p (Q0.7), sigma, noise pole, decisions checked against the sent bits, disables
+    ("noiseless_p0", 0, 0.0, 0.0, True, LONG_DISABLE),
+    ("noisy_p0", 0, 8.0, 0.0, True, LONG_DISABLE),
+    ("noisy_p038", 38, 8.0, 0.3, True, LONG_DISABLE),
+    ("stress_pm50", -50, 40.0, 0.0, False, LONG_DISABLE),
+    ("short_disable", 38, 8.0, 0.3, True, SHORT_DISABLES),
 ]
+
+
+def edit_line(path, index, change):
+    with open(path) as f:
+        lines = f.read().split()
+    width = len(lines[index])
+    lines[index] = "%0*x" % (width, change(int(lines[index], 16)))
+    with open(path, "w") as f:
+        f.write("\n".join(lines) + "\n")
+
+
+def write_faults(outdir):
+    # Each copy carries one error that the testbench must report.
+    make_case("base", 38, 8.0, 0.3, True, LONG_DISABLE, 200, 2000, 2, outdir)
+    base = os.path.join(outdir, "base")
+    with open(os.path.join(base, "stimulus.hex")) as f:
+        stimulus = [int(line, 16) for line in f.read().split()]
+    valid_line = next(n for n in range(500, len(stimulus)) if (stimulus[n] >> 33) & 1)
+    faults = [
+        ("bit", "expected.hex", 100, lambda word: word ^ (1 << 3)),
+        ("history", "stimulus.hex", valid_line, lambda word: word ^ 1),
+        ("rotation", "stimulus.hex", 700, lambda word: word ^ (1 << 29)),
+    ]
+    for name, file_name, index, change in faults:
+        path = os.path.join(outdir, name)
+        shutil.rmtree(path, ignore_errors=True)
+        shutil.copytree(base, path)
+        edit_line(os.path.join(path, file_name), index, change)
+    shutil.rmtree(base)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("outdir")
     parser.add_argument("--symbols", type=int, default=1500)
+    parser.add_argument("--faults", action="store_true", help="write the fault copies instead of the cases")
     args = parser.parse_args()
-    for number, (name, p, sigma, pole, check) in enumerate(CASES):
-        make_case(name, p, sigma, pole, check, args.symbols, 1000 + number, 2, args.outdir)
+    if args.faults:
+        write_faults(args.outdir)
+        return
+    for number, (name, p, sigma, pole, check, disables) in enumerate(CASES):
+        make_case(name, p, sigma, pole, check, disables, args.symbols, 1000 + number, 2, args.outdir)
 
 
 if __name__ == "__main__":
