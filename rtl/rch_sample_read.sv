@@ -2,6 +2,7 @@
 // four samples from the sample buffer for the interpolator. Each track keeps the higher-addressed word of its last
 // window in flops, so that a window never needs more than one buffer read for steps under 4 samples. A slot whose
 // window is not yet written, or that first has to fetch the lower word, goes out empty and the position holds.
+// The track contexts are rings that turn with the slot counter, so a stage always finds its own track in entry 0.
 module rch_sample_read (
     input  logic        clk,
     input  logic        rst_n,
@@ -20,18 +21,27 @@ module rch_sample_read (
     output logic [4:0]  sr_mu,
 
     input  logic        tl_valid,
+    // The step always belongs to the track that starts next, so the ring position stands for tl_track. The unit
+    // test checks that the two agree.
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]  tl_track,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [18:0] tl_step
 );
 
-    // Slot start to sr_valid. A step presented with tl_valid is used by the track's next slot when it arrives
-    // at the latest in the cycle before that slot starts. Nothing inside reads it.
-    /* verilator lint_off UNUSEDPARAM */
+    // Slot start to sr_valid
     localparam int LATENCY = 3;
-    /* verilator lint_on UNUSEDPARAM */
+
+    // The step comes back after the interpolator (2), gain (2), equalizer (3) and timing loop (5), in the cycle
+    // before the track's next slot. It must arrive in exactly that cycle, because it is added to the ring entry
+    // that moves into the head at the next edge.
+    localparam int STEP_RETURN = LATENCY + 2 + 2 + 3 + 5;
+    localparam int STEP_AHEAD = 16 - STEP_RETURN;
 
     // Per-track state
-    // The position is held as tau - 1.0 (unsigned 8.16 samples, mod 256), so its integer part is the window start.
+    // Entry i of position, kept_valid and kept_index belongs to track slot + i, and entry i of kept_word to the
+    // track of the data stage + i. The position is held as tau - 1.0 (unsigned 8.16 samples, mod 256), so its
+    // integer part is the window start.
     logic [23:0] position [16];
     logic [15:0] kept_valid;
     logic [5:0]  kept_index [16];
@@ -55,8 +65,8 @@ module rch_sample_read (
     logic [5:0]  low_word;
     logic [5:0]  high_word;
 
-    assign window_start = position[slot][23:16];
-    assign start_mu = position[slot][15:11];
+    assign window_start = position[0][23:16];
+    assign start_mu = position[0][15:11];
     assign straddle = |window_start[1:0];
     assign low_word = window_start[7:2];
     assign high_word = low_word + {5'd0, straddle};
@@ -80,8 +90,8 @@ module rch_sample_read (
     logic full_slot;
 
     assign enabled = track_enable[slot];
-    assign kept_low = kept_valid[slot] && kept_index[slot] == low_word;
-    assign kept_high = kept_valid[slot] && kept_index[slot] == high_word;
+    assign kept_low = kept_valid[0] && kept_index[0] == low_word;
+    assign kept_high = kept_valid[0] && kept_index[0] == high_word;
     assign read_high = enabled && kept_low && straddle && high_available;
     assign read_low = enabled && kept_high && straddle;
     assign fetch_low = enabled && !kept_low && !kept_high && low_available;
@@ -95,21 +105,20 @@ module rch_sample_read (
         if (!rst_n) begin
             kept_valid <= '0;
         end else begin
-            for (int t = 0; t < 16; t++) begin
-                if (!track_enable[t]) begin
-                    kept_valid[t] <= 1'b0;
-                end else if (t == int'(slot) && fetch_low) begin
-                    kept_valid[t] <= 1'b1;
-                end
-            end
+            kept_valid <= {enabled && (fetch_low || kept_valid[0]), kept_valid[15:1]};
         end
     end
 
     always_ff @(posedge clk) begin
+        for (int i = 0; i < 15; i++) begin
+            kept_index[i] <= kept_index[i + 1];
+        end
         if (read_high) begin
-            kept_index[slot] <= high_word;
+            kept_index[15] <= high_word;
         end else if (fetch_low) begin
-            kept_index[slot] <= low_word;
+            kept_index[15] <= low_word;
+        end else begin
+            kept_index[15] <= kept_index[0];
         end
     end
 
@@ -183,15 +192,16 @@ module rch_sample_read (
     logic [31:0] high_data;
     logic [63:0] word_pair;
 
-    assign held_word = kept_word[data_track];
+    assign held_word = kept_word[0];
     assign low_data = data_low_from_data ? data_word : held_word;
     assign high_data = data_high_from_data ? data_word : held_word;
     assign word_pair = {high_data, low_data};
 
     always_ff @(posedge clk) begin
-        if (data_keep) begin
-            kept_word[data_track] <= data_word;
+        for (int i = 0; i < 15; i++) begin
+            kept_word[i] <= kept_word[i + 1];
         end
+        kept_word[15] <= data_keep ? data_word : kept_word[0];
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
@@ -211,30 +221,45 @@ module rch_sample_read (
     end
 
     // Step from the timing loop
+    // A disabled track's position is cleared as it leaves the head. It is only read again after 16 cycles, and
+    // a track stays disabled at least that long.
+    logic [18:0] step;
     logic [23:0] stepped_position;
 
-    assign stepped_position = position[tl_track] + {5'd0, tl_step};
+    assign step = tl_valid ? tl_step : '0;
+    assign stepped_position = position[STEP_AHEAD] + {5'd0, step};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int t = 0; t < 16; t++) begin
-                position[t] <= '0;
+            for (int i = 0; i < 16; i++) begin
+                position[i] <= '0;
             end
         end else begin
-            for (int t = 0; t < 16; t++) begin
-                if (!track_enable[t]) begin
-                    position[t] <= '0;
-                end else if (tl_valid && t == int'(tl_track)) begin
-                    position[t] <= stepped_position;
-                end
+            for (int i = 0; i < 15; i++) begin
+                position[i] <= position[i + 1];
             end
+            position[STEP_AHEAD - 1] <= stepped_position;
+            position[15] <= enabled ? position[0] : '0;
         end
     end
 
     // Oldest word still needed, per track
-    always_comb begin
-        for (int t = 0; t < 16; t++) begin
-            read_word[6*t +: 6] = position[t][23:18];
+    // The intake looks this up by track at any time, so a copy is kept by track and written with the step.
+    logic [3:0] stepped_track;
+
+    assign stepped_track = slot + 4'(STEP_AHEAD);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_word <= '0;
+        end else begin
+            for (int t = 0; t < 16; t++) begin
+                if (!track_enable[t]) begin
+                    read_word[6*t +: 6] <= '0;
+                end else if (tl_valid && t == int'(stepped_track)) begin
+                    read_word[6*t +: 6] <= stepped_position[23:18];
+                end
+            end
         end
     end
 

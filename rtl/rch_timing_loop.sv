@@ -3,7 +3,8 @@
 // integral filter into the step of the track's next read position. We compensate the loop delay as the reference
 // documents do: the phase and the frequency term of every symbol go into the loop history SRAM, and the error is
 // corrected by the phase that the proportional terms of the last N symbols have added. The work is spread over five
-// stages (select, term, correct, error, filter) of about one adder each.
+// stages (select, term, correct, error, filter) of about one adder each. The per-track state sits in rings that
+// turn with the track rotation, so every stage finds its own track's entry at a fixed ring position.
 module rch_timing_loop (
     input  logic        clk,
     input  logic        rst_n,
@@ -82,18 +83,31 @@ module rch_timing_loop (
     assign delay = (loop_delay == 4'd0) ? 4'd1 : loop_delay;
 
     // Per-track state
+    // Entry i of a ring belongs to the track that reaches the reading stage i cycles later: the input stage
+    // (eq_track) for past_z, past_count and write_index, the term stage (select_track) for the rest. A context
+    // that is written back d stages after it is read rides those stages in pipeline registers, and its ring
+    // holds the other 16 - d entries. An empty slot writes back what it read. A value that fresh or a restart
+    // zeroed goes back zeroed, which is harmless because only a valid slot clears those flags.
     // The sample history and the loop state have no reset. past_count and fresh mask them until a track has
     // written them after its start, which costs far fewer gates than clearing every bit.
+
+    // Ring lengths
+    localparam int INDEX_ENTRIES = 16 - 2;
+    localparam int SUM_ENTRIES = 16 - 1;
+    localparam int PHASE_ENTRIES = 16 - 3;
+
     logic [89:0]        past_z [16];
     logic [3:0]         past_count [16];
+    logic [3:0]         write_index [INDEX_ENTRIES];
     logic [15:0]        fresh;
+    logic signed [19:0] running_sum [SUM_ENTRIES];
+    logic [3:0]         restart_count [SUM_ENTRIES];
+    logic [15:0]        phase_start [SUM_ENTRIES];
+    logic [15:0]        phase [PHASE_ENTRIES];
+    logic signed [15:0] integrator [PHASE_ENTRIES];
+
+    // Restart requests arrive by track at any time, so they are held by track until the track's slot takes them.
     logic [15:0]        restart_pending;
-    logic [15:0]        phase [16];
-    logic [15:0]        phase_start [16];
-    logic signed [15:0] integrator [16];
-    logic signed [19:0] running_sum [16];
-    logic [3:0]         restart_count [16];
-    logic [3:0]         write_index [16];
 
     // Loop delay in use
     // A new N restarts the compensation of every track. Both the history address and the n < N test use the
@@ -122,8 +136,8 @@ module rch_timing_loop (
     logic [3:0]         decided;
     logic [9:0]         magnitude;
 
-    assign past = past_z[eq_track];
-    assign fill = past_count[eq_track];
+    assign past = past_z[0];
+    assign fill = past_count[0];
     assign early = !acquire[eq_track] && depth != 4'd0;
     assign newer_index = depth[2:0] - 3'd1;
     assign older_index = early ? depth : 4'd0;
@@ -134,6 +148,7 @@ module rch_timing_loop (
 
     logic               select_valid;
     logic [3:0]         select_track;
+    logic [3:0]         select_index;
     logic               select_acquire;
     logic               select_early;
     logic signed [9:0]  select_newer;
@@ -146,9 +161,11 @@ module rch_timing_loop (
         if (!rst_n) begin
             select_valid <= 1'b0;
             select_track <= '0;
+            select_index <= '0;
         end else begin
             select_valid <= eq_valid;
             select_track <= eq_track;
+            select_index <= write_index[0];
         end
     end
 
@@ -164,24 +181,34 @@ module rch_timing_loop (
 
     // Sample history update
     always_ff @(posedge clk) begin
-        if (eq_valid) begin
-            past_z[eq_track] <= {past[79:0], eq_z};
+        for (int i = 0; i < 15; i++) begin
+            past_z[i] <= past_z[i + 1];
         end
+        past_z[15] <= eq_valid ? {past[79:0], eq_z} : past;
     end
+
+    // A disabled track's fill count is cleared on the way out of the input stage and again on the way in, the
+    // second time with the enable of the cycle before. The input stage then reads what a count cleared at every
+    // edge of the disable would hold, including in the first cycles after the disable.
+    logic [3:0] next_track;
+    logic       input_enabled;
+    logic [3:0] fill_next;
+
+    assign next_track = eq_track + 4'd1;
+    assign input_enabled = track_enable[eq_track];
+    assign fill_next = eq_valid && fill != 4'd9 ? fill + 4'd1 : fill;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int t = 0; t < 16; t++) begin
-                past_count[t] <= '0;
+            for (int i = 0; i < 16; i++) begin
+                past_count[i] <= '0;
             end
         end else begin
-            for (int t = 0; t < 16; t++) begin
-                if (!track_enable[t]) begin
-                    past_count[t] <= '0;
-                end else if (eq_valid && t == int'(eq_track) && past_count[t] != 4'd9) begin
-                    past_count[t] <= past_count[t] + 4'd1;
-                end
+            for (int i = 1; i < 15; i++) begin
+                past_count[i] <= past_count[i + 1];
             end
+            past_count[0] <= track_enable[next_track] ? past_count[1] : '0;
+            past_count[15] <= input_enabled ? fill_next : '0;
         end
     end
 
@@ -202,7 +229,7 @@ module rch_timing_loop (
     // The macro registers the address at the next edge, and its data is registered one cycle later for the
     // correct stage with no logic in front.
     assign history_read_enable = eq_valid;
-    assign history_read_address = {eq_track, write_index[eq_track] - delay_used};
+    assign history_read_address = {eq_track, write_index[0] - delay_used};
 
     // Term stage: Mueller-Muller terms and the track's loop state
     logic [1:0]         sign_newer;
@@ -220,13 +247,13 @@ module rch_timing_loop (
     assign sign_newer = select_early ? select_sign_newer : slice(select_newer);
     assign sign_older = select_early ? select_sign_older : slice(select_older);
 
-    assign state_fresh = fresh[select_track];
+    assign state_fresh = fresh[0];
     assign restarting = state_fresh || restart_pending[select_track];
-    assign phase_now = state_fresh ? '0 : phase[select_track];
-    assign integrator_now = state_fresh ? '0 : integrator[select_track];
-    assign sum_now = restarting ? '0 : running_sum[select_track];
-    assign count_now = restarting ? '0 : restart_count[select_track];
-    assign start_now = restarting ? phase_now : phase_start[select_track];
+    assign phase_now = state_fresh ? '0 : phase[0];
+    assign integrator_now = state_fresh ? '0 : integrator[0];
+    assign sum_now = restarting ? '0 : running_sum[0];
+    assign count_now = restarting ? '0 : restart_count[0];
+    assign start_now = restarting ? phase_now : phase_start[0];
     assign frequency_term = combine_on ? global_freq : integrator_now;
     assign nominal = {2'b00, step_nominal};
 
@@ -251,9 +278,11 @@ module rch_timing_loop (
         if (!rst_n) begin
             term_valid <= 1'b0;
             term_track <= '0;
+            term_index <= '0;
         end else begin
             term_valid <= select_valid;
             term_track <= select_track;
+            term_index <= select_index;
         end
     end
 
@@ -264,7 +293,6 @@ module rch_timing_loop (
         term_start <= start_now;
         term_sum <= sum_now;
         term_count <= count_now;
-        term_index <= write_index[select_track];
         term_use_history <= count_now >= delay_used;
         term_frequency <= frequency_term;
         term_integrator <= integrator_now;
@@ -289,19 +317,17 @@ module rch_timing_loop (
 
     // Track start and compensation restart
     // Both flags are taken when the term stage reads the state. A restart that arrives in the same cycle stays
-    // pending for the next slot, because set wins over clear.
+    // pending for the next slot, because set wins over clear. Like the fill count, fresh is set on the way out
+    // of the term stage and on the way in, where input_enabled is the enable of the cycle before.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fresh <= '1;
             restart_pending <= '0;
         end else begin
-            for (int t = 0; t < 16; t++) begin
-                if (!track_enable[t]) begin
-                    fresh[t] <= 1'b1;
-                end else if (select_valid && t == int'(select_track)) begin
-                    fresh[t] <= 1'b0;
-                end
+            fresh <= {!track_enable[select_track] || (state_fresh && !select_valid), fresh[15:2],
+                      fresh[1] || !input_enabled};
 
+            for (int t = 0; t < 16; t++) begin
                 if (restart[t] || delay_changed) begin
                     restart_pending[t] <= 1'b1;
                 end else if (select_valid && t == int'(select_track)) begin
@@ -331,20 +357,26 @@ module rch_timing_loop (
     assign sum_next = term_sum + 20'(term_frequency) - 20'(frequency_old);
 
     always_ff @(posedge clk) begin
-        if (term_valid) begin
-            running_sum[term_track] <= sum_next;
-            restart_count[term_track] <= term_count == 4'd15 ? 4'd15 : term_count + 4'd1;
-            phase_start[term_track] <= term_start;
+        for (int i = 0; i < SUM_ENTRIES - 1; i++) begin
+            running_sum[i] <= running_sum[i + 1];
+            restart_count[i] <= restart_count[i + 1];
+            phase_start[i] <= phase_start[i + 1];
         end
+        running_sum[SUM_ENTRIES - 1] <= term_valid ? sum_next : term_sum;
+        restart_count[SUM_ENTRIES - 1] <= term_valid && term_count != 4'd15 ? term_count + 4'd1 : term_count;
+        phase_start[SUM_ENTRIES - 1] <= term_start;
     end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            for (int t = 0; t < 16; t++) begin
-                write_index[t] <= '0;
+            for (int i = 0; i < INDEX_ENTRIES; i++) begin
+                write_index[i] <= '0;
             end
-        end else if (term_valid) begin
-            write_index[term_track] <= term_index + 4'd1;
+        end else begin
+            for (int i = 0; i < INDEX_ENTRIES - 1; i++) begin
+                write_index[i] <= write_index[i + 1];
+            end
+            write_index[INDEX_ENTRIES - 1] <= term_valid ? term_index + 4'd1 : term_index;
         end
     end
 
@@ -355,6 +387,7 @@ module rch_timing_loop (
 
     logic               correct_valid;
     logic [3:0]         correct_track;
+    logic [15:0]        correct_phase;
     logic signed [11:0] correct_difference;
     logic signed [15:0] correct_correction;
     logic signed [15:0] correct_integrator;
@@ -374,6 +407,7 @@ module rch_timing_loop (
     end
 
     always_ff @(posedge clk) begin
+        correct_phase <= term_phase;
         correct_difference <= detector_difference;
         correct_correction <= correction;
         correct_integrator <= term_integrator;
@@ -387,6 +421,7 @@ module rch_timing_loop (
     // e' stays within 18 bits (|e| <= 65536, |c| <= 32768), so the sum needs no saturation.
     logic               error_valid;
     logic [3:0]         error_track;
+    logic [15:0]        error_phase;
     logic signed [17:0] error_value;
     logic signed [15:0] error_integrator;
     logic signed [19:0] error_step_base;
@@ -405,6 +440,7 @@ module rch_timing_loop (
     end
 
     always_ff @(posedge clk) begin
+        error_phase <= correct_phase;
         error_value <= {correct_difference, 6'd0} + 18'(correct_correction);
         error_integrator <= correct_integrator;
         error_step_base <= correct_step_base;
@@ -438,10 +474,12 @@ module rch_timing_loop (
     end
 
     always_ff @(posedge clk) begin
-        if (error_valid) begin
-            phase[error_track] <= phase_next;
-            integrator[error_track] <= integrator_next;
+        for (int i = 0; i < PHASE_ENTRIES - 1; i++) begin
+            phase[i] <= phase[i + 1];
+            integrator[i] <= integrator[i + 1];
         end
+        phase[PHASE_ENTRIES - 1] <= error_valid ? phase_next : error_phase;
+        integrator[PHASE_ENTRIES - 1] <= error_valid ? integrator_next : error_integrator;
     end
 
     // Step return and frequency report

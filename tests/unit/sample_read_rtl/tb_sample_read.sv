@@ -121,6 +121,15 @@ module tb_sample_read;
         tl_step = line[11][18:0];
     end
 
+    // The step lands on the ring entry of the track that starts next, whatever tl_track says.
+    always @(posedge clk) begin
+        if (rst_n && tl_valid && tl_track !== dut.slot + 4'd1) begin
+            $display("ERROR %0t step for track %0d arrives while track %0d starts next", $time, tl_track,
+                dut.slot + 4'd1);
+            errors++;
+        end
+    end
+
     // Position model starts at tau = 1.0, held as tau - 1.0
     always @(posedge clk) begin
         for (int t = 0; t < 16; t++) begin

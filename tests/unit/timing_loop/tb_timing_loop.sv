@@ -324,6 +324,30 @@ module tb_timing_loop;
         end
     endtask
 
+    // Ring positions
+    // A stage that writes a context back must carry the track of the ring entry it replaces: entry 13 of the
+    // input-stage ring for the write index, entries 14 and 12 of the term-stage rings for the running sum and
+    // the phase. With the input in strict rotation these are fixed offsets from eq_track and select_track.
+    int ring_checks = 0;
+    int running_cycles = 0;
+    logic [3:0] last_eq_track;
+
+    // The stage tracks reset to 0, so the check starts once the pipeline has filled.
+    always @(posedge clk) begin
+        running_cycles = rst_n ? running_cycles + 1 : 0;
+        if (running_cycles > 4) begin
+            ring_checks++;
+            if (eq_track !== last_eq_track + 4'd1 || dut.select_track !== eq_track - 4'd1
+                    || dut.term_track !== eq_track + 4'd14 || dut.term_track !== dut.select_track + 4'd15
+                    || dut.error_track !== dut.select_track + 4'd13) begin
+                $display("ERROR %0t ring position: eq %0d select %0d term %0d error %0d", $time, eq_track,
+                    dut.select_track, dut.term_track, dut.error_track);
+                errors++;
+            end
+        end
+        last_eq_track <= eq_track;
+    end
+
     // Slot source: one track a cycle in rotation, some slots empty
     int cycle = 0;
     int empty_percent = 10;
@@ -401,6 +425,14 @@ module tb_timing_loop;
         end
         empty_percent = 10;
 
+        // Tracks stopped and started again while tracking on early decisions, at least 17 cycles off
+        for (int i = 0; i < 16; i++) begin
+            @(negedge clk) track_enable[8 + i % 4] = 1'b0;
+            run(17 + $urandom_range(30));
+            @(negedge clk) track_enable[8 + i % 4] = 1'b1;
+            run($urandom_range(40));
+        end
+
         // Track start: track 2 off and on again, mixed modes and gains
         @(negedge clk) track_enable[2] = 1'b0;
         run(40);
@@ -415,11 +447,12 @@ module tb_timing_loop;
         run(40);
         $display("timing_loop: %0d output checks, %0d corrections inside a restart window, %0d steady", checks,
             restart_checks, steady_checks);
+        $display("timing_loop: %0d cycles of ring position checks", ring_checks);
         if (exp_tl.size() != 0 || exp_freq.size() != 0 || exp_ge.size() != 0) begin
             $display("ERROR outputs missing: %0d steps", exp_tl.size());
             errors++;
         end
-        if (errors == 0 && checks > 10000 && restart_checks > 100) begin
+        if (errors == 0 && checks > 10000 && restart_checks > 100 && ring_checks > 5000) begin
             $display("PASS");
         end else begin
             $display("FAIL (%0d errors)", errors);
