@@ -2,8 +2,8 @@
 //
 // Every track's latest frequency integrator is kept here. A 32-cycle scan adds up weight times
 // frequency over the tracks that are enabled and in SEARCH or DATA, one track a cycle, and at the
-// end of each scan the sum shifted right by the COMBINE weight shift becomes the global estimate.
-// The estimate then holds for the next 32 cycles.
+// end of each scan the sum, rounded half up and shifted right by the COMBINE weight shift W, becomes
+// the global estimate. The estimate then holds for the next 32 cycles.
 module rch_freq_combine (
     input  wire         clk,
     input  wire         rst_n,
@@ -27,10 +27,12 @@ module rch_freq_combine (
     logic signed [15:0] pick_nu;
     logic [3:0]         pick_weight;
     logic signed [24:0] sum;
+    logic [3:0]         scan_shift;
 
     wire signed [19:0] product;
     wire signed [24:0] total;
     wire signed [24:0] scaled;
+    wire        [15:0] half;
     wire        too_high;
     wire        too_low;
 
@@ -72,19 +74,25 @@ module rch_freq_combine (
     end
 
     // weighted sum
+    // The sum starts each scan at 2^(W-1), or 0 for W = 0, so the final shift rounds half up. W is
+    // kept from the scan start, so that a COMBINE write during a scan cannot pair one W's rounding
+    // term with another W's shift.
+    assign half = 16'((17'd1 << combine_shift) >> 1);
     assign product = pick_active ? pick_nu * signed'({1'b0, pick_weight}) : 20'sd0;
     assign total = sum + 25'(product);
-    assign scaled = total >>> combine_shift;
+    assign scaled = total >>> scan_shift;
     assign too_high = ~scaled[24] & (scaled[23:15] != 9'h000);
     assign too_low = scaled[24] & (scaled[23:15] != 9'h1ff);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sum <= 25'd0;
+            scan_shift <= 4'd0;
             global_freq <= 16'd0;
         end else begin
             if (pick_last) begin
-                sum <= 25'd0;
+                sum <= 25'(half);
+                scan_shift <= combine_shift;
                 if (too_high) begin
                     global_freq <= 16'h7fff;
                 end else if (too_low) begin

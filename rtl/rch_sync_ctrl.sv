@@ -1,7 +1,8 @@
 // Acquisition and sync control of the 16 tracks of an engine, one detected bit per valid slot.
 // Each track walks OFF, ACQUIRE, SEARCH and DATA. In SEARCH the last 16 bits are matched against
 // the sync mark within the set number of bit errors, and in DATA the bits are packed MSB first into
-// bytes that go to the track's 64-byte area of the byte buffer. Bytes are kept in whole words: the
+// bytes that go to the track's 64-byte area of the byte buffer. Only the first ACQUIRE after a track
+// is enabled runs the timing loop in acquisition mode. Bytes are kept in whole words: the
 // write pointer that byte_out sees moves only when a word is complete, and a word whose first byte
 // finds the buffer full is dropped whole, so every word read out belongs to one block.
 module rch_sync_ctrl (
@@ -52,10 +53,12 @@ module rch_sync_ctrl (
     localparam logic [1:0] DATA = 2'd3;
 
     // Per-track contexts
-    // The shift register keeps 15 bits. With the incoming bit they make the 16 that are compared.
+    // The shift register keeps 15 bits. With the incoming bit they make the 16 that are compared. It
+    // shifts on every slot of the track in every state, and only a disable clears it.
     // In DATA the counter holds the bit index in the block: bits 2:0 the bit, 4:3 the byte in the
     // word, 14:5 the word. In ACQUIRE and SEARCH it counts symbols.
     logic [1:0]  state [16];
+    logic [15:0] acquisition;
     logic [14:0] count [16];
     logic [14:0] shift [16];
     logic [7:0]  weak_run [16];
@@ -112,7 +115,7 @@ module rch_sync_ctrl (
     assign count_plus = slot_count + 15'd1;
 
     always_comb begin
-        if (!vb_weak || slot_state == ACQUIRE)
+        if (!vb_weak)
             next_weak_run = 8'd0;
         else if (slot_weak_run == 8'hff)
             next_weak_run = 8'hff;
@@ -120,22 +123,25 @@ module rch_sync_ctrl (
             next_weak_run = slot_weak_run + 8'd1;
     end
 
-    // A dropout length of 0 turns dropout detection off.
+    // A dropout length of 0 turns dropout detection off. The weak run also counts in ACQUIRE, so a
+    // track that enters SEARCH on a weak signal can drop out at its first SEARCH symbol.
     assign dropout = (slot_state == SEARCH || slot_state == DATA) && dropout_length != 8'd0
                      && next_weak_run >= dropout_length;
 
     // Byte assembly
-    logic       byte_done;
-    logic [1:0] byte_index;
-    logic [9:0] word_index;
-    logic       buffer_full;
-    logic       block_done;
+    logic        byte_done;
+    logic [1:0]  byte_index;
+    logic [9:0]  word_index;
+    logic [11:0] bytes_plus;
+    logic        buffer_full;
+    logic        block_done;
 
     assign byte_done = slot_count[2:0] == 3'd7;
     assign byte_index = slot_count[4:3];
     assign word_index = slot_count[14:5];
+    assign bytes_plus = slot_count[14:3] + 12'd1;
     assign buffer_full = 6'(slot_word_pointer - slot_read_pointer) == 6'd16;
-    assign block_done = byte_done && byte_index == 2'd3 && word_index == 10'(block_words - 10'd1);
+    assign block_done = byte_done && bytes_plus >= {block_words, 2'b00};
 
     // Slot next state
     logic [1:0]  next_state;
@@ -146,6 +152,7 @@ module rch_sync_ctrl (
     logic [7:0]  next_lost;
     logic [15:0] next_written;
     logic        write_byte;
+    logic        acquire_done;
     logic        found;
     logic        lose;
     logic        overflow;
@@ -157,6 +164,7 @@ module rch_sync_ctrl (
         next_word_pointer = slot_word_pointer;
         next_first_word = slot_first_word;
         write_byte = 1'b0;
+        acquire_done = 1'b0;
         found = 1'b0;
         lose = 1'b0;
         overflow = 1'b0;
@@ -166,6 +174,7 @@ module rch_sync_ctrl (
                 if (count_plus >= {5'd0, acq_length}) begin
                     next_state = SEARCH;
                     next_count = 15'd0;
+                    acquire_done = 1'b1;
                 end
             end
 
@@ -217,12 +226,18 @@ module rch_sync_ctrl (
         end
     end
 
+    // The weak run starts again on entry to ACQUIRE.
+    logic [7:0] kept_weak_run;
+
+    assign kept_weak_run = lose ? 8'd0 : next_weak_run;
+
     assign next_lost = (lose && slot_lost != 8'hff) ? slot_lost + 8'd1 : slot_lost;
     assign next_written = write_byte ? slot_written + 16'd1 : slot_written;
 
     // Context update
     // A disabled track is held in OFF with a clear counter and shift register. The word pointer,
-    // the lost count and the byte count live on across a disable.
+    // the lost count and the byte count live on across a disable. The acquisition flag is set at
+    // the enable and cleared when that first ACQUIRE ends, so it never covers an ACQUIRE after a loss.
     logic [15:0] slot_hit;
     logic [15:0] start;
 
@@ -235,6 +250,7 @@ module rch_sync_ctrl (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            acquisition <= 16'd0;
             for (int t = 0; t < 16; t++) begin
                 state[t] <= OFF;
                 count[t] <= 15'd0;
@@ -250,17 +266,21 @@ module rch_sync_ctrl (
             for (int t = 0; t < 16; t++) begin
                 if (!track_enable[t]) begin
                     state[t] <= OFF;
+                    acquisition[t] <= 1'b0;
                     count[t] <= 15'd0;
                     shift[t] <= 15'd0;
                     weak_run[t] <= 8'd0;
                     drop_word[t] <= 1'b0;
                 end else if (start[t]) begin
                     state[t] <= ACQUIRE;
+                    acquisition[t] <= 1'b1;
                 end else if (slot_hit[t]) begin
                     state[t] <= next_state;
+                    if (acquire_done)
+                        acquisition[t] <= 1'b0;
                     count[t] <= next_count;
                     shift[t] <= next_shift[14:0];
-                    weak_run[t] <= next_weak_run;
+                    weak_run[t] <= kept_weak_run;
                     drop_word[t] <= next_drop_word;
                     word_pointer[t] <= next_word_pointer;
                     first_word[t] <= next_first_word;
@@ -289,6 +309,9 @@ module rch_sync_ctrl (
     end
 
     // Timing loop controls and events
+    // A loss at symbol k must restart the timing loop from symbol k + 1 on. The restart leaves here
+    // 9 cycles after the symbol's eq_valid and waits as pending until the track's next slot, at least
+    // 16 cycles after it. This and the acquisition flag hold while the Viterbi latency stays under 16.
     logic [15:0] set_byte_overflow;
     logic [15:0] set_sync_lost;
 
@@ -327,9 +350,10 @@ module rch_sync_ctrl (
     end
 
     // Status vectors
+    assign acquire = acquisition;
+
     always_comb begin
         for (int t = 0; t < 16; t++) begin
-            acquire[t] = state[t] == ACQUIRE;
             sync_state[3*t +: 3] = {1'b0, state[t]};
             write_pointer[6*t +: 6] = word_pointer[t];
             block_first[16*t +: 16] = first_word[t];

@@ -7,6 +7,7 @@ module tb_sync_ctrl;
     localparam int END_CYCLE = 32000;
 
     logic         clk;
+    logic [7:0]   dropout_length;
     logic         rst_n;
     logic [15:0]  track_enable;
     logic [15:0]  clear_byte_overflow;
@@ -50,7 +51,7 @@ module tb_sync_ctrl;
         .acq_length          (10'd20),
         .search_length       (10'd64),
         .block_words         (10'd2),
-        .dropout_length      (8'd10),
+        .dropout_length      (dropout_length),
         .clear_byte_overflow (clear_byte_overflow),
         .clear_sync_lost     (clear_sync_lost),
         .vb_valid            (vb_valid),
@@ -123,12 +124,12 @@ module tb_sync_ctrl;
         end
     endtask
 
-    task automatic add_preamble(int t, int count);
+    task automatic add_preamble(int t, int count, bit is_weak = 1'b0);
         for (int i = 0; i < count; i++)
-            add_bits(t, {31'd0, i % 4 < 2}, 1, 1'b0);
+            add_bits(t, {31'd0, i % 4 < 2}, 1, is_weak);
     endtask
 
-    task automatic add_mark(int t, int bit_errors);
+    task automatic add_mark(int t, int bit_errors, bit is_weak = 1'b0);
         logic [15:0] mark;
 
         mark = MARK;
@@ -136,12 +137,12 @@ module tb_sync_ctrl;
             mark[3] = ~mark[3];
         if (bit_errors > 1)
             mark[10] = ~mark[10];
-        add_bits(t, {16'd0, mark}, 16, 1'b0);
+        add_bits(t, {16'd0, mark}, 16, is_weak);
     endtask
 
     // Two words. The last two bytes are zero so that no window across the block end and the next
     // mark comes within the tolerance of the mark.
-    task automatic add_block(int t, bit expect_words);
+    task automatic add_block(int t, bit expect_words, bit is_weak = 1'b0);
         logic [7:0] data [8];
 
         for (int i = 0; i < 6; i++)
@@ -150,7 +151,7 @@ module tb_sync_ctrl;
         data[7] = 8'd0;
         serial[t]++;
         for (int i = 0; i < 8; i++)
-            add_bits(t, {24'd0, data[i]}, 8, 1'b0);
+            add_bits(t, {24'd0, data[i]}, 8, is_weak);
         if (expect_words) begin
             expected[t].push_back({1'b1, data[3], data[2], data[1], data[0]});
             expected[t].push_back({1'b0, data[7], data[6], data[5], data[4]});
@@ -209,6 +210,34 @@ module tb_sync_ctrl;
         for (int b = 0; b < 18; b++) begin
             add_mark(5, 0);
             add_block(5, 1);
+        end
+
+        // Track 6: a weak run that starts in ACQUIRE drops out at the second SEARCH symbol
+        add_preamble(6, 12);
+        add_preamble(6, 10, 1'b1);
+        add_preamble(6, 40);
+        add_mark(6, 0);
+        add_block(6, 1);
+
+        // Track 7: the dropout wins over a mark that completes in the same symbol
+        add_preamble(7, 24);
+        add_bits(7, {16'd0, MARK[15:10]}, 6, 1'b0);
+        add_bits(7, {22'd0, MARK[9:0]}, 10, 1'b1);
+        add_preamble(7, 40);
+        add_mark(7, 0);
+        add_block(7, 1);
+
+        // Track 8: lost after the search window, then disabled and enabled again (second record
+        // added at the disable)
+        add_preamble(8, 24);
+        add_mark(8, 2);
+        add_preamble(8, 50);
+
+        // Track 9: enabled late with dropout off and 320 weak symbols in a row
+        add_preamble(9, 24);
+        for (int b = 0; b < 4; b++) begin
+            add_mark(9, 0, 1'b1);
+            add_block(9, 1, 1'b1);
         end
     end
 
@@ -275,6 +304,73 @@ module tb_sync_ctrl;
         end
     end
 
+    // Slot trace for the comparison with the reference model
+    // Each slot that the sync control takes is logged with the context it leaves behind.
+    always @(posedge clk) begin
+        if (rst_n && vb_valid && track_enable[vb_track] && sync_state[3*vb_track +: 3] != 3'd0) begin
+            int t;
+            bit b;
+            bit w;
+
+            t = int'(vb_track);
+            b = vb_bit;
+            w = vb_weak;
+            #1;
+            $display("slot %0d %0d %0d state %0d acquire %0d restart %0d count %0d shift %0d weak %0d lost %0d drop %0d write %0d %0d",
+                     t, b, w, sync_state[3*t +: 3], acquire[t], restart[t], u_sync_ctrl.count[t],
+                     u_sync_ctrl.shift[t], u_sync_ctrl.weak_run[t], lost_count[8*t +: 8],
+                     u_sync_ctrl.drop_word[t], byte_write_enable && byte_write_address[9:6] == 4'(t),
+                     byte_write_data);
+        end
+    end
+
+    // Acquisition mode
+    // acquire must be high exactly while a track is in the ACQUIRE that follows its enable.
+    bit searched [16];
+    int acquire_cycles [16];
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (int t = 0; t < 16; t++) begin
+                logic [2:0] track_state;
+                bit         wanted;
+
+                track_state = sync_state[3*t +: 3];
+                if (track_state == 3'd0)
+                    searched[t] = 1'b0;
+                else if (track_state == 3'd2)
+                    searched[t] = 1'b1;
+                wanted = track_state == 3'd1 && !searched[t];
+                acquire_cycles[t] += int'(acquire[t]);
+                if (acquire[t] != wanted) begin
+                    errors++;
+                    $display("cycle %0d: track %0d acquire %0d in state %0d", cycle, t, acquire[t], track_state);
+                end
+            end
+        end
+    end
+
+    // Restart timing
+    // A restart must follow a losing slot of its track by one cycle, or a track enable.
+    logic [15:0] restart_allowed;
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            for (int t = 0; t < 16; t++) begin
+                if (restart[t] && !restart_allowed[t]) begin
+                    errors++;
+                    $display("cycle %0d: track %0d restart without a loss or an enable", cycle, t);
+                end
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        for (int t = 0; t < 16; t++)
+            restart_allowed[t] <= (track_enable[t] && sync_state[3*t +: 3] == 3'd0)
+                                  || (vb_valid && vb_track == 4'(t) && sync_state[3*t +: 3] >= 3'd2);
+    end
+
     // Event counters
     int found_events;
     int lost_events;
@@ -308,9 +404,13 @@ module tb_sync_ctrl;
         received_after_disable = 0;
         queued_at_disable = 0;
         disabled5 = 1'b0;
-        for (int t = 0; t < 16; t++)
+        for (int t = 0; t < 16; t++) begin
             restarts[t] = 0;
+            searched[t] = 1'b0;
+            acquire_cycles[t] = 0;
+        end
         rst_n = 1'b0;
+        dropout_length = 8'd10;
         track_enable = 16'd0;
         clear_byte_overflow = 16'd0;
         clear_sync_lost = 16'd0;
@@ -318,7 +418,8 @@ module tb_sync_ctrl;
         repeat (4) @(negedge clk);
         rst_n = 1'b1;
         repeat (4) @(negedge clk);
-        track_enable = 16'h003f;
+        track_enable = 16'h01ff;
+        $display("enable %0d", 16'h01ff);
 
         while (cycle < END_CYCLE) begin
             @(negedge clk);
@@ -330,10 +431,32 @@ module tb_sync_ctrl;
                 track_enable[5] = 1'b0;
                 disabled5 = 1'b1;
             end
+
+            if (cycle == 2000) begin
+                expect_equal("track 8 stream used before the disable", stream_bit[8].size(), 0);
+                track_enable[8] = 1'b0;
+                add_preamble(8, 24);
+                add_mark(8, 0);
+                add_block(8, 1);
+            end
+
+            if (cycle == 2100) begin
+                track_enable[8] = 1'b1;
+                $display("enable %0d", 16'h0100);
+            end
+
+            if (cycle == 23000) begin
+                dropout_length = 8'd0;
+                track_enable[9] = 1'b1;
+                $display("dropout 0");
+                $display("enable %0d", 16'h0200);
+            end
         end
 
         // Words and pointers
-        for (int t = 0; t < 4; t++) begin
+        for (int t = 0; t < 10; t++) begin
+            if (t == 4 || t == 5)
+                continue;
             expect_equal($sformatf("track %0d words", t), matched[t], expected[t].size());
             expect_equal($sformatf("track %0d skipped", t), skipped[t], 0);
         end
@@ -353,17 +476,29 @@ module tb_sync_ctrl;
         expect_equal("track 5 pointers after flush", int'(read_pointer[35:30]), int'(write_pointer[35:30]));
 
         // Flags, counts and states
-        expect_equal("byte overflow flags", int'(byte_overflow & 16'h001f), 16'h0010);
-        expect_equal("sync lost flags", int'(sync_lost), 16'h000c);
+        expect_equal("byte overflow flags", int'(byte_overflow & 16'h03df), 16'h0010);
+        expect_equal("sync lost flags", int'(sync_lost), 16'h01cc);
         expect_equal("track 2 lost count", int'(lost_count[23:16]), 1);
         expect_equal("track 3 lost count", int'(lost_count[31:24]), 1);
-        expect_equal("lost events", lost_events, 2);
+        expect_equal("track 6 lost count", int'(lost_count[55:48]), 1);
+        expect_equal("track 7 lost count", int'(lost_count[63:56]), 1);
+        expect_equal("track 8 lost count", int'(lost_count[71:64]), 1);
+        expect_equal("track 9 lost count", int'(lost_count[79:72]), 0);
+        expect_equal("track 9 weak run", int'(u_sync_ctrl.weak_run[9]), 255);
+        expect_equal("lost events", lost_events, 5);
         expect_equal("found events", found_events >= 7 + 12 ? 1 : 0, 1);
         expect_equal("overflow events", overflow_events > 0 ? 1 : 0, 1);
         expect_equal("track 0 bytes", int'(byte_count[15:0]), 16);
         expect_equal("track 3 bytes", int'(byte_count[63:48]), 19);
         expect_equal("track 2 restarts", restarts[2], 2);
         expect_equal("track 0 restarts", restarts[0], 1);
+        expect_equal("track 8 restarts", restarts[8], 3);
+        for (int t = 0; t < 10; t++) begin
+            if (acquire_cycles[t] == 0) begin
+                errors++;
+                $display("track %0d never in acquisition mode", t);
+            end
+        end
         expect_equal("track 0 state", int'(sync_state[2:0]), 2);
         expect_equal("track 5 state", int'(sync_state[17:15]), 0);
         expect_equal("acquire vector", int'(acquire), 0);
@@ -376,11 +511,12 @@ module tb_sync_ctrl;
         clear_sync_lost = 16'd0;
         clear_byte_overflow = 16'd0;
         @(negedge clk);
-        expect_equal("sync lost after clear", int'(sync_lost), 16'h0008);
-        expect_equal("byte overflow after clear", int'(byte_overflow & 16'h001f), 0);
+        expect_equal("sync lost after clear", int'(sync_lost), 16'h01c8);
+        expect_equal("byte overflow after clear", int'(byte_overflow & 16'h03df), 0);
 
-        $display("words matched per track: %0d %0d %0d %0d %0d %0d, track 4 dropped %0d, track 5 dropped %0d",
-                 matched[0], matched[1], matched[2], matched[3], matched[4], matched[5], skipped[4], skipped[5]);
+        $display("words matched per track: %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d, track 4 dropped %0d, track 5 dropped %0d",
+                 matched[0], matched[1], matched[2], matched[3], matched[4], matched[5], matched[6], matched[7],
+                 matched[8], matched[9], skipped[4], skipped[5]);
         $display("track 5 disabled with %0d queued words, %0d delivered after", queued_at_disable,
                  received_after_disable);
         if (errors != 0)

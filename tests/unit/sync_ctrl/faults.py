@@ -1,0 +1,41 @@
+"""Writes copies of rch_sync_ctrl.sv with one deliberate fault each, for the unit test to catch."""
+
+import sys
+from pathlib import Path
+
+# name, text, replacement
+FAULTS = [
+    ("weak_run_zero_in_acquire", "if (!vb_weak)", "if (!vb_weak || slot_state == ACQUIRE)"),
+    ("weak_run_kept_at_loss", "assign kept_weak_run = lose ? 8'd0 : next_weak_run;",
+     "assign kept_weak_run = next_weak_run;"),
+    ("weak_run_wraps", "else if (slot_weak_run == 8'hff)", "else if (1'b0)"),
+    ("dropout_zero_active", " && dropout_length != 8'd0", ""),
+    ("mark_beats_dropout", "SEARCH: begin\n                if (dropout) begin",
+     "SEARCH: begin\n                if (dropout && !mark_found) begin"),
+    ("acquisition_kept", "if (acquire_done)\n                        acquisition[t] <= 1'b0;", ""),
+    ("acquisition_follows_state", "if (acquire_done)\n                        acquisition[t] <= 1'b0;",
+     "acquisition[t] <= next_state == ACQUIRE;"),
+    ("shift_cleared_at_loss", "shift[t] <= next_shift[14:0];", "shift[t] <= lose ? 15'd0 : next_shift[14:0];"),
+    ("shift_held_in_acquire", "shift[t] <= next_shift[14:0];",
+     "shift[t] <= slot_state == ACQUIRE ? slot_shift : next_shift[14:0];"),
+    ("no_restart_at_loss", "restart[t] <= start[t] || (slot_hit[t] && lose);", "restart[t] <= start[t];"),
+    ("restart_late", "restart[t] <= start[t] || (slot_hit[t] && lose);",
+     "restart[t] <= start[t] || set_sync_lost[t];"),
+    ("acquire_end_late", "count_plus >= {5'd0, acq_length}", "count_plus > {5'd0, acq_length}"),
+    ("block_end_late", "bytes_plus >= {block_words, 2'b00}", "bytes_plus > {block_words, 2'b00}"),
+]
+
+
+def main(source, out):
+    text = Path(source).read_text()
+    for name, old, new in FAULTS:
+        if text.count(old) != 1:
+            sys.exit(f"fault {name}: text not found exactly once")
+        directory = Path(out) / name
+        directory.mkdir(parents=True, exist_ok=True)
+        (directory / "rch_sync_ctrl.sv").write_text(text.replace(old, new))
+        print(name)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1], sys.argv[2])
