@@ -1,10 +1,8 @@
-// Timing loop: for every track it slices the equalized sample, forms the Mueller-Muller timing error on early
-// decisions of the Viterbi detector (or on the slicer while acquiring), and filters it with a proportional-plus-
-// integral filter into the step of the track's next read position. We compensate the loop delay as the reference
-// documents do: the phase and the frequency term of every symbol go into the loop history SRAM, and the error is
-// corrected by the phase that the proportional terms of the last N symbols have added. The work is spread over five
-// stages (select, term, correct, error, filter) of about one adder each. The per-track state sits in rings that
-// turn with the track rotation, so every stage finds its own track's entry at a fixed ring position.
+// Timing loop: for every track it forms the Mueller-Muller timing error of the equalized sample, on early decisions
+// of the Viterbi detector while tracking, and filters it with a proportional-plus-integral filter into the step of
+// the track's next read position. The loop delay is compensated with the phase and frequency term of every symbol,
+// kept in the loop history SRAM. Five stages (select, term, correct, error, filter) hold about one wide adder each,
+// and the per-track state sits in rings that turn with the track rotation.
 module rch_timing_loop (
     input  logic        clk,
     input  logic        rst_n,
@@ -125,20 +123,26 @@ module rch_timing_loop (
         end
     end
 
-    // Select stage: sample history and early decisions
+    // Select stage: sample history and decisions
+    // The first acquisition after a track start decides on the sign of z. On the 1100 preamble the three-level
+    // slicer has a stable false lock half a symbol off, where the samples read +90, 0, -90, 0.
     logic [89:0]        past;
     logic [3:0]         fill;
+    logic               acquiring;
     logic               early;
     logic [2:0]         newer_index;
     logic [3:0]         older_index;
     logic signed [9:0]  newer_past;
     logic signed [9:0]  older_past;
     logic [3:0]         decided;
+    logic [1:0]         sign_newer;
+    logic [1:0]         sign_older;
     logic [9:0]         magnitude;
 
     assign past = past_z[0];
     assign fill = past_count[0];
-    assign early = !acquire[eq_track] && depth != 4'd0;
+    assign acquiring = acquire[eq_track];
+    assign early = !acquiring && depth != 4'd0;
     assign newer_index = depth[2:0] - 3'd1;
     assign older_index = early ? depth : 4'd0;
     assign newer_past = fill > {1'b0, newer_index} ? past[10*newer_index +: 10] : '0;
@@ -146,11 +150,26 @@ module rch_timing_loop (
     assign decided = 4'(vit_history >> newer_index);
     assign magnitude = eq_z[9] ? -eq_z : eq_z;
 
+    always_comb begin
+        if (early) begin
+            sign_newer = {!decided[0] && decided[2], decided[0] && !decided[2]};
+            sign_older = {!decided[1] && decided[3], decided[1] && !decided[3]};
+        end else if (acquiring) begin
+            sign_newer = {eq_z[9], !eq_z[9]};
+            sign_older = {older_past[9], !older_past[9]};
+        end else begin
+            sign_newer = slice(eq_z);
+            sign_older = slice(older_past);
+        end
+    end
+
     logic               select_valid;
     logic [3:0]         select_track;
     logic [3:0]         select_index;
     logic               select_acquire;
-    logic               select_early;
+    logic               select_restart;
+    logic               select_use_global;
+    logic signed [15:0] select_global;
     logic signed [9:0]  select_newer;
     logic signed [9:0]  select_older;
     logic [1:0]         select_sign_newer;
@@ -170,12 +189,14 @@ module rch_timing_loop (
     end
 
     always_ff @(posedge clk) begin
-        select_acquire <= acquire[eq_track];
-        select_early <= early;
+        select_acquire <= acquiring;
+        select_restart <= restart_pending[eq_track] || restart[eq_track] || delay_changed;
+        select_use_global <= (combine_on && !acquiring) || !eq_valid;
+        select_global <= eq_valid ? global_freq : '0;
         select_newer <= early ? newer_past : eq_z;
         select_older <= older_past;
-        select_sign_newer <= {!decided[0] && decided[2], decided[0] && !decided[2]};
-        select_sign_older <= {!decided[1] && decided[3], decided[1] && !decided[3]};
+        select_sign_newer <= sign_newer;
+        select_sign_older <= sign_older;
         select_magnitude <= magnitude;
     end
 
@@ -232,8 +253,9 @@ module rch_timing_loop (
     assign history_read_address = {eq_track, write_index[0] - delay_used};
 
     // Term stage: Mueller-Muller terms and the track's loop state
-    logic [1:0]         sign_newer;
-    logic [1:0]         sign_older;
+    // The acquisition after a track start adds the track's own integrator even under combining, because the
+    // global estimate leaves out every track that has not found sync yet. An empty slot takes a frequency term
+    // of 0, so that its running sum goes back unchanged.
     logic               state_fresh;
     logic               restarting;
     logic [15:0]        phase_now;
@@ -242,20 +264,15 @@ module rch_timing_loop (
     logic [3:0]         count_now;
     logic [15:0]        start_now;
     logic signed [15:0] frequency_term;
-    logic signed [19:0] nominal;
-
-    assign sign_newer = select_early ? select_sign_newer : slice(select_newer);
-    assign sign_older = select_early ? select_sign_older : slice(select_older);
 
     assign state_fresh = fresh[0];
-    assign restarting = state_fresh || restart_pending[select_track];
+    assign restarting = state_fresh || select_restart;
     assign phase_now = state_fresh ? '0 : phase[0];
     assign integrator_now = state_fresh ? '0 : integrator[0];
     assign sum_now = restarting ? '0 : running_sum[0];
     assign count_now = restarting ? '0 : restart_count[0];
     assign start_now = restarting ? phase_now : phase_start[0];
-    assign frequency_term = combine_on ? global_freq : integrator_now;
-    assign nominal = {2'b00, step_nominal};
+    assign frequency_term = select_use_global ? select_global : integrator_now;
 
     logic               term_valid;
     logic [3:0]         term_track;
@@ -263,14 +280,13 @@ module rch_timing_loop (
     logic signed [10:0] term_older;
     logic [15:0]        term_phase;
     logic [15:0]        term_start;
-    logic signed [19:0] term_sum;
+    logic signed [19:0] term_sum_ahead;
+    logic [15:0]        term_drift_base;
     logic [3:0]         term_count;
     logic [3:0]         term_index;
     logic               term_use_history;
     logic signed [15:0] term_frequency;
     logic signed [15:0] term_integrator;
-    logic signed [19:0] term_step_base;
-    logic [15:0]        term_phase_base;
     logic [3:0]         term_proportional_shift;
     logic [3:0]         term_integral_shift;
 
@@ -287,17 +303,16 @@ module rch_timing_loop (
     end
 
     always_ff @(posedge clk) begin
-        term_newer <= signed_term(select_newer, sign_older);
-        term_older <= signed_term(select_older, sign_newer);
+        term_newer <= signed_term(select_newer, select_sign_older);
+        term_older <= signed_term(select_older, select_sign_newer);
         term_phase <= phase_now;
         term_start <= start_now;
-        term_sum <= sum_now;
+        term_sum_ahead <= sum_now + 20'(frequency_term);
+        term_drift_base <= sum_now[15:0] - phase_now;
         term_count <= count_now;
-        term_use_history <= count_now >= delay_used;
+        term_use_history <= select_valid && count_now >= delay_used;
         term_frequency <= frequency_term;
         term_integrator <= integrator_now;
-        term_step_base <= nominal + 20'(frequency_term);
-        term_phase_base <= phase_now + frequency_term;
         term_proportional_shift <= select_acquire ? ka_acq : ka;
         term_integral_shift <= select_acquire ? kb_acq : kb;
     end
@@ -316,8 +331,9 @@ module rch_timing_loop (
     end
 
     // Track start and compensation restart
-    // Both flags are taken when the term stage reads the state. A restart that arrives in the same cycle stays
-    // pending for the next slot, because set wins over clear. Like the fill count, fresh is set on the way out
+    // Both flags are taken when the term stage reads the state, the pending restart as the select stage saw it
+    // together with a request of that cycle. A restart that arrives one cycle later stays pending for the next
+    // slot, because set wins over clear. Like the fill count, fresh is set on the way out
     // of the term stage and on the way in, where input_enabled is the enable of the cycle before.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -337,24 +353,28 @@ module rch_timing_loop (
         end
     end
 
-    // Correct stage: delay compensation from the history entry
+    // Correct stage: phase drift since entry k - N, running sum, step and phase bases
+    // Entries older than the last restart are replaced by the restart phase and a zero frequency. Only bits 15:3
+    // of the drift are kept, which is all the rounded correction uses. The running sum selects after its adder,
+    // so that the history flag's fanout stays off the carry chain.
     logic [31:0]        history_data;
     logic [15:0]        phase_old;
-    logic signed [15:0] frequency_old;
     logic signed [11:0] detector_difference;
-    logic [15:0]        correction;
+    logic [12:0]        correction;
     logic signed [19:0] sum_next;
+    logic signed [19:0] step_base;
+    logic [15:0]        phase_base;
 
     always_ff @(posedge clk) begin
         history_data <= history_read_data;
     end
 
-    // Entries older than the last restart are replaced by the restart phase and a zero frequency.
     assign phase_old = term_use_history ? history_data[31:16] : term_start;
-    assign frequency_old = term_use_history ? history_data[15:0] : '0;
     assign detector_difference = 12'(term_newer) - 12'(term_older);
-    assign correction = phase_old - term_phase + term_sum[15:0];
-    assign sum_next = term_sum + 20'(term_frequency) - 20'(frequency_old);
+    assign correction = 13'((phase_old + term_drift_base) >> 3);
+    assign sum_next = term_use_history ? term_sum_ahead - 20'(signed'(history_data[15:0])) : term_sum_ahead;
+    assign step_base = {2'b00, step_nominal} + 20'(term_frequency);
+    assign phase_base = term_phase + term_frequency;
 
     always_ff @(posedge clk) begin
         for (int i = 0; i < SUM_ENTRIES - 1; i++) begin
@@ -362,7 +382,7 @@ module rch_timing_loop (
             restart_count[i] <= restart_count[i + 1];
             phase_start[i] <= phase_start[i + 1];
         end
-        running_sum[SUM_ENTRIES - 1] <= term_valid ? sum_next : term_sum;
+        running_sum[SUM_ENTRIES - 1] <= sum_next;
         restart_count[SUM_ENTRIES - 1] <= term_valid && term_count != 4'd15 ? term_count + 4'd1 : term_count;
         phase_start[SUM_ENTRIES - 1] <= term_start;
     end
@@ -389,7 +409,7 @@ module rch_timing_loop (
     logic [3:0]         correct_track;
     logic [15:0]        correct_phase;
     logic signed [11:0] correct_difference;
-    logic signed [15:0] correct_correction;
+    logic [12:0]        correct_correction;
     logic signed [15:0] correct_integrator;
     logic signed [19:0] correct_step_base;
     logic [15:0]        correct_phase_base;
@@ -411,23 +431,38 @@ module rch_timing_loop (
         correct_difference <= detector_difference;
         correct_correction <= correction;
         correct_integrator <= term_integrator;
-        correct_step_base <= term_step_base;
-        correct_phase_base <= term_phase_base;
+        correct_step_base <= step_base;
+        correct_phase_base <= phase_base;
         correct_proportional_shift <= term_proportional_shift;
         correct_integral_shift <= term_integral_shift;
     end
 
-    // Error stage: e' = 64 (z_m a_m-1 - z_m-1 a_m) + c
-    // e' stays within 18 bits (|e| <= 65536, |c| <= 32768), so the sum needs no saturation.
+    // Error stage: e' = 64 (z_m s_m-1 - z_m-1 s_m) + c, then the loop shifts
+    // The drift is scaled down by 16 (rounded) to the detector's gain, which is about 1/15 per 2^-16 sample at
+    // 1.25 samples per symbol. Unscaled, it cancels far more than the delayed error and the loop rings.
+    // e' stays within 18 bits (|e| <= 65536, |c| <= 2048), so the sum needs no saturation.
+    logic signed [17:0] compensated;
+    logic signed [18:0] proportional_scaled;
+    logic signed [18:0] integral_scaled;
+
+    assign compensated = {correct_difference, 6'd0} + 18'(signed'(correct_correction[12:1]))
+                         + 18'(correct_correction[0]);
+
+    // Rounding half up: one more bit is shifted in, and the bit that falls out last is the rounding carry,
+    // which the filter adds. A shift by 0 leaves a 0 there.
+    assign proportional_scaled = signed'({compensated, 1'b0}) >>> correct_proportional_shift;
+    assign integral_scaled = signed'({compensated, 1'b0}) >>> correct_integral_shift;
+
     logic               error_valid;
     logic [3:0]         error_track;
     logic [15:0]        error_phase;
-    logic signed [17:0] error_value;
+    logic signed [17:0] error_proportional;
+    logic               error_proportional_round;
+    logic signed [17:0] error_integral;
+    logic               error_integral_round;
     logic signed [15:0] error_integrator;
     logic signed [19:0] error_step_base;
     logic [15:0]        error_phase_base;
-    logic [3:0]         error_proportional_shift;
-    logic [3:0]         error_integral_shift;
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -441,27 +476,24 @@ module rch_timing_loop (
 
     always_ff @(posedge clk) begin
         error_phase <= correct_phase;
-        error_value <= {correct_difference, 6'd0} + 18'(correct_correction);
+        error_proportional <= proportional_scaled[18:1];
+        error_proportional_round <= proportional_scaled[0];
+        error_integral <= integral_scaled[18:1];
+        error_integral_round <= integral_scaled[0];
         error_integrator <= correct_integrator;
         error_step_base <= correct_step_base;
         error_phase_base <= correct_phase_base;
-        error_proportional_shift <= correct_proportional_shift;
-        error_integral_shift <= correct_integral_shift;
     end
 
-    // Filter stage: proportional and integral paths, step and phase
-    logic signed [17:0] proportional;
-    logic signed [17:0] integral;
+    // Filter stage: step, new phase and integrator
     logic signed [19:0] step_sum;
+    logic [15:0]        phase_next;
     logic signed [18:0] integrator_sum;
     logic signed [15:0] integrator_next;
-    logic [15:0]        phase_next;
 
-    assign proportional = error_value >>> error_proportional_shift;
-    assign integral = error_value >>> error_integral_shift;
-    assign step_sum = error_step_base + 20'(proportional);
-    assign phase_next = error_phase_base + proportional[15:0];
-    assign integrator_sum = 19'(error_integrator) + 19'(integral);
+    assign step_sum = error_step_base + 20'(error_proportional) + 20'(error_proportional_round);
+    assign phase_next = error_phase_base + error_proportional[15:0] + 16'(error_proportional_round);
+    assign integrator_sum = 19'(error_integrator) + 19'(error_integral) + 19'(error_integral_round);
 
     always_comb begin
         if (integrator_sum > 19'sd32767) begin
@@ -483,7 +515,7 @@ module rch_timing_loop (
     end
 
     // Step return and frequency report
-    // The step cannot exceed 2^19 - 1 (STEP + f + p < 393216), so only a negative sum is clamped.
+    // The step cannot exceed 2^19 - 1 (STEP + f + p < 362496), so only a negative sum is clamped.
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             tl_valid <= 1'b0;

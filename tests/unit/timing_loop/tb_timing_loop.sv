@@ -1,5 +1,6 @@
-// Timing loop unit test: a cycle-level model checks every output, and the delay compensation is checked directly
-// against the proportional terms that the loop added since each restart.
+// Timing loop unit test: a cycle-level model checks every output, every slot is logged for the comparison with
+// the reference model, and the delay compensation is checked directly against the proportional terms that the
+// loop added since each restart.
 module tb_timing_loop;
 
     logic clk = 1'b0;
@@ -67,6 +68,15 @@ module tb_timing_loop;
         return z > 31 ? 1 : (z < -31 ? -1 : 0);
     endfunction
 
+    function automatic int sign_of(input int z);
+        return z >= 0 ? 1 : -1;
+    endfunction
+
+    // Arithmetic right shift that rounds half up
+    function automatic int shift_round(input int x, input int k);
+        return k == 0 ? x : (x + (1 << (k - 1))) >>> k;
+    endfunction
+
     int errors = 0;
     int checks = 0;
 
@@ -95,6 +105,16 @@ module tb_timing_loop;
     int a_sign_older;
     bit a_acquire;
     int a_delay;
+    int a_masked [9];
+    bit a_combine;
+    int a_global;
+    int a_vit;
+    int a_depth;
+
+    // Term slot waiting for the correct stage, which adds STEP
+    bit b_valid;
+    int b_track;
+    int b_phase_step;
 
     // Expected outputs
     int exp_tl [$];
@@ -120,6 +140,7 @@ module tb_timing_loop;
             end
             m_delay_used = 4;
             a_valid = 0;
+            b_valid = 0;
         end else begin
             // Outputs of the cycle that ends here
             if (weak_valid) begin
@@ -135,7 +156,13 @@ module tb_timing_loop;
                 check_output("freq", exp_freq, {freq_track, freq_nu});
             end
 
+            // Correct stage of the slot from the term stage
+            if (b_valid) begin
+                step_model();
+            end
+
             // Term stage of the slot selected one cycle ago
+            b_valid = a_valid;
             if (a_valid) begin
                 term_model();
             end
@@ -189,11 +216,23 @@ module tb_timing_loop;
         a_z = z;
         a_acquire = acquire[t];
         a_delay = m_delay_used;
+        a_vit = int'(vit_history);
+        a_combine = combine_on;
+        a_global = int'($signed(global_freq));
+        a_depth = int'(early_depth);
+        for (int i = 0; i < 9; i++) begin
+            a_masked[i] = past_value(t, i);
+        end
         if (early) begin
             a_newer = past_value(t, depth - 1);
             a_older = past_value(t, depth);
             a_sign_newer = int'(vit_history[depth - 1]) - int'(vit_history[depth + 1]);
             a_sign_older = int'(vit_history[depth]) - int'(vit_history[depth + 2]);
+        end else if (acquire[t]) begin
+            a_newer = z;
+            a_older = past_value(t, 0);
+            a_sign_newer = sign_of(a_newer);
+            a_sign_older = sign_of(a_older);
         end else begin
             a_newer = z;
             a_older = past_value(t, 0);
@@ -233,7 +272,8 @@ module tb_timing_loop;
         int p;
         int q;
         int nu_next;
-        int step;
+        int ka_used;
+        int kb_used;
         t = a_track;
         e = 64 * (a_newer * a_sign_older - a_older * a_sign_newer);
         magnitude = a_z < 0 ? -a_z : a_z;
@@ -246,20 +286,27 @@ module tb_timing_loop;
         sum_now = restarting ? 0 : m_sum[t];
         count_now = restarting ? 0 : m_count[t];
         start_now = restarting ? phase_now : m_start[t];
-        f = combine_on ? int'($signed(global_freq)) : nu_now;
+        f = a_combine && !a_acquire ? a_global : nu_now;
         old_index = (m_index[t] - a_delay) & 15;
         phase_old = count_now >= m_delay_used ? m_history_phase[t][old_index] : start_now;
         freq_old = count_now >= m_delay_used ? m_history_freq[t][old_index] : 0;
-        c = s16(phase_old - phase_now + sum_now);
+        c = (s16(phase_old - phase_now + sum_now) + 8) >>> 4;
         e_corrected = e + c;
-        p = e_corrected >>> (a_acquire ? ka_acq : ka);
-        q = e_corrected >>> (a_acquire ? kb_acq : kb);
+        ka_used = int'(a_acquire ? ka_acq : ka);
+        kb_used = int'(a_acquire ? kb_acq : kb);
+        p = shift_round(e_corrected, ka_used);
+        q = shift_round(e_corrected, kb_used);
         nu_next = nu_now + q;
         nu_next = nu_next > 32767 ? 32767 : (nu_next < -32768 ? -32768 : nu_next);
-        step = int'(step_nominal) + f + p;
-        step = step < 0 ? 0 : step;
-        exp_tl.push_back({t[3:0], step[18:0]});
+        b_track = t;
+        b_phase_step = f + p;
         exp_freq.push_back({t[3:0], nu_next[15:0]});
+
+        // Record for the comparison with the reference model's own arithmetic
+        trace.push_back($sformatf("%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+            t, a_z, a_masked[0], a_masked[1], a_masked[2], a_masked[3], a_masked[4], a_masked[5], a_masked[6],
+            a_masked[7], a_masked[8], a_vit, a_depth, a_acquire, a_combine, a_global, nu_now,
+            phase_now, phase_old, sum_now, ka_used, kb_used));
 
         m_history_phase[t][m_index[t]] = phase_now;
         m_history_freq[t][m_index[t]] = f;
@@ -275,9 +322,30 @@ module tb_timing_loop;
         m_pending[t] = 0;
     endtask
 
+    task automatic step_model();
+        int step;
+        step = int'(step_nominal) + b_phase_step;
+        step = step < 0 ? 0 : step;
+        exp_tl.push_back({b_track[3:0], step[18:0]});
+        trace_step.push_back(int'(step_nominal));
+    endtask
+
+    // Model comparison trace: one line per slot with the inputs of the loop arithmetic and the design's outputs
+    string trace [$];
+    int trace_step [$];
+    int trace_file;
+
+    always @(posedge clk) begin
+        if (rst_n && tl_valid && freq_valid && trace.size() > 0 && trace_step.size() > 0) begin
+            $fdisplay(trace_file, "%s %0d %0d %0d", trace.pop_front(), trace_step.pop_front(), int'(tl_step),
+                int'($signed(freq_nu)));
+        end
+    end
+
     // Compensation property on the design's own terms
-    // Since a restart, the correction of slot j must be minus the sum of the proportional terms of the last
-    // min(j, N) slots, modulo 2^16, whatever the loop history still holds from before.
+    // Since a restart, the phase drift of slot j must be minus the sum of the proportional terms of the last
+    // min(j, N) slots, modulo 2^16, whatever the loop history still holds from before. The design keeps bits
+    // 15:3 of it, which are all that the rounded correction needs.
     int p_list [16][$];
     int slot_delay [16];
     int restart_checks = 0;
@@ -296,7 +364,7 @@ module tb_timing_loop;
                 check_correction(int'(dut.correct_track), int'(dut.correct_correction));
             end
             if (dut.error_valid) begin
-                p_list[dut.error_track].push_back(int'(dut.proportional));
+                p_list[dut.error_track].push_back(int'(dut.error_proportional) + int'(dut.error_proportional_round));
             end
         end
     end
@@ -311,9 +379,9 @@ module tb_timing_loop;
         for (int i = (size > n ? size - n : 0); i < size; i++) begin
             total += p_list[t][i];
         end
-        if (s16(-total) != s16(actual)) begin
-            $display("ERROR %0t track %0d: correction %0d after %0d terms, expected %0d", $time, t, s16(actual), size,
-                s16(-total));
+        if (((-total >>> 3) & 32'h1fff) != actual) begin
+            $display("ERROR %0t track %0d: correction %0d after %0d terms, expected %0d", $time, t, actual, size,
+                (-total >>> 3) & 32'h1fff);
             errors++;
         end
         if (size < n) begin
@@ -358,7 +426,7 @@ module tb_timing_loop;
         cycle++;
         eq_track = 4'(cycle);
         eq_valid = rst_n && stimulus_on && ($urandom_range(99) >= empty_percent);
-        level = 64 * ($urandom_range(2) - 1) + $urandom_range(48) - 24;
+        level = 64 * ($urandom_range(2) - 1) + $urandom_range(80) - 40;
         if ($urandom_range(99) < 2) begin
             level = $urandom_range(1) ? 511 : -512;
         end
@@ -377,11 +445,18 @@ module tb_timing_loop;
 
     // Directed sequence
     initial begin
+        string trace_name;
+        if (!$value$plusargs("trace=%s", trace_name)) begin
+            trace_name = "timing_loop_trace.txt";
+        end
+        trace_file = $fopen(trace_name, "w");
         repeat (4) @(posedge clk);
         @(negedge clk) rst_n = 1'b1;
 
-        // Acquisition in slicer mode with the reset gains, then tracking on early decisions
+        // Acquisition on the sign of z with the reset gains, then tracking on the slicer and on early decisions
         acquire = '1;
+        run(16 * 60);
+        acquire = 16'hf0f0;
         run(16 * 60);
         acquire = 16'h00ff;
         early_depth = 4'd3;
@@ -407,6 +482,14 @@ module tb_timing_loop;
             @(negedge clk) global_freq = 16'($urandom_range(4000) - 2000);
             run(32);
         end
+
+        // Acquiring tracks keep their own frequency under combining
+        acquire = 16'h3c3c;
+        for (int i = 0; i < 40; i++) begin
+            @(negedge clk) global_freq = 16'($urandom_range(4000) - 2000);
+            run(32);
+        end
+        acquire = '0;
         @(negedge clk) loop_delay = 4'd15;
         for (int i = 0; i < 40; i++) begin
             @(negedge clk) global_freq = 16'($urandom_range(4000) - 2000);
@@ -443,8 +526,23 @@ module tb_timing_loop;
         step_nominal = 18'h10000;
         run(16 * 80);
 
+        // Slicer tracking with combining and the largest shifts
+        acquire = 16'h0003;
+        early_depth = 4'd0;
+        combine_on = 1'b1;
+        ka = 4'd15;
+        kb = 4'd15;
+        ka_acq = 4'd1;
+        kb_acq = 4'd0;
+        for (int i = 0; i < 20; i++) begin
+            @(negedge clk) global_freq = 16'($urandom_range(4000) - 2000);
+            step_nominal = 18'($urandom_range(18'h3ffff));
+            run(32);
+        end
+
         stimulus_on = 1'b0;
         run(40);
+        $fclose(trace_file);
         $display("timing_loop: %0d output checks, %0d corrections inside a restart window, %0d steady", checks,
             restart_checks, steady_checks);
         $display("timing_loop: %0d cycles of ring position checks", ring_checks);
