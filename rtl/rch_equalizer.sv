@@ -1,7 +1,7 @@
-// Symbol-rate FIR equalizer with EQ_TAPS taps per track. Each track keeps its last
-// EQ_TAPS-1 gain outputs, which shift only on valid slots and are cleared while the track is
-// disabled. Stage 1 reads the track's delay line and coefficients, stage 2 multiplies, and
-// stage 3 adds, rounds and saturates to 10 bits.
+// Symbol-rate FIR equalizer with EQ_TAPS taps per track. Each track keeps its last EQ_TAPS-1
+// gain outputs in a ring of 16 delay lines that advances with the slot rotation, so the
+// track at the input always finds its own line at the front. The multiplies take stages 1
+// and 2, and stage 3 adds, rounds and saturates.
 module rch_equalizer #(
     parameter int EQ_TAPS = 6
 ) (
@@ -30,15 +30,37 @@ module rch_equalizer #(
 
     localparam int PAST = EQ_TAPS - 1;
 
-    // history[t][0] is the track's newest past input
-    logic [PAST-1:0][9:0] history [16];
-    logic [15:0]          track_active;
+    // history_ring[k] is the delay line of track gn_track - k (mod 16), newest input in [0]
+    logic [PAST-1:0][9:0] history_ring [16];
 
-    // Stage 1: delay line and coefficient read
+    // Coefficients
+    // The rotation fixes the next track, so its taps are selected a cycle ahead and the
+    // multiply starts from flops. The select is loaded with gn_track + 2, so it equals
+    // gn_track + 1 in every cycle and drives the wide coefficient mux straight from a flop.
+    logic [3:0]        entering_track;
+    logic signed [9:0] tap [EQ_TAPS];
+
+    always_ff @(posedge clk) begin
+        entering_track <= gn_track + 4'd2;
+        for (int i = 0; i < EQ_TAPS; i++) begin
+            tap[i] <= coefficients[(8*entering_track+i)*10 +: 10];
+        end
+    end
+
+    // Stage 1: products
+    // Each 10x10 multiply is written as two 10x5 ones by coefficient bits, which maps to a
+    // shorter carry chain at the slow corner than a single product.
     logic               stage1_valid;
     logic [3:0]         stage1_track;
     logic signed [9:0]  sample [EQ_TAPS];
-    logic signed [9:0]  tap [EQ_TAPS];
+    logic signed [19:0] product [EQ_TAPS];
+
+    always_comb begin
+        sample[0] = gn_y;
+        for (int i = 1; i < EQ_TAPS; i++) begin
+            sample[i] = history_ring[0][i-1];
+        end
+    end
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -49,38 +71,18 @@ module rch_equalizer #(
 
     always_ff @(posedge clk) begin
         stage1_track <= gn_track;
-        sample[0] <= gn_y;
-        for (int i = 1; i < EQ_TAPS; i++) begin
-            sample[i] <= history[gn_track][i-1];
-        end
         for (int i = 0; i < EQ_TAPS; i++) begin
-            tap[i] <= coefficients[(8*gn_track+i)*10 +: 10];
+            product[i] <= (20'(sample[i] * $signed(tap[i][9:5])) <<< 5)
+                          + 20'(sample[i] * $signed({1'b0, tap[i][4:0]}));
         end
     end
 
     assign eq_pre_valid = stage1_valid;
     assign eq_pre_track = stage1_track;
 
-    // Stage 2: products
+    // Stage 2: sum and round
     logic               stage2_valid;
     logic [3:0]         stage2_track;
-    logic signed [19:0] product [EQ_TAPS];
-
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            stage2_valid <= 1'b0;
-        else
-            stage2_valid <= stage1_valid;
-    end
-
-    always_ff @(posedge clk) begin
-        stage2_track <= stage1_track;
-        for (int i = 0; i < EQ_TAPS; i++) begin
-            product[i] <= tap[i] * sample[i];
-        end
-    end
-
-    // Stage 3: sum, round and saturate
     logic signed [22:0] sum;
     logic signed [14:0] rounded;
 
@@ -91,8 +93,19 @@ module rch_equalizer #(
         end
     end
 
-    assign rounded = 15'(sum >>> 8);
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            stage2_valid <= 1'b0;
+        else
+            stage2_valid <= stage1_valid;
+    end
 
+    always_ff @(posedge clk) begin
+        stage2_track <= stage1_track;
+        rounded <= 15'(sum >>> 8);
+    end
+
+    // Stage 3: saturate
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             eq_valid <= 1'b0;
@@ -110,23 +123,18 @@ module rch_equalizer #(
             eq_z <= 10'(rounded);
     end
 
-    // Track start
-    // A track still counts as disabled for one cycle after its enable rises, so its first
-    // edge on the engine clock clears the delay line even if the clock was gated off.
-    always_ff @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            track_active <= '0;
-        else
-            track_active <= track_enable;
-    end
-
-    // Delay lines
+    // Delay-line ring
+    // A line is cleared as it wraps from the end of the ring to the front while its track is
+    // disabled. Every track wraps once in 16 cycles, and a track stays disabled for longer
+    // than that, so it always starts from a cleared line.
     always_ff @(posedge clk) begin
-        for (int t = 0; t < 16; t++) begin
-            if (!track_active[t])
-                history[t] <= '0;
-            else if (gn_valid && gn_track == 4'(t))
-                history[t] <= {history[t][PAST-2:0], gn_y};
+        history_ring[0] <= track_enable[entering_track] ? history_ring[15] : '0;
+        if (gn_valid)
+            history_ring[1] <= {history_ring[0][PAST-2:0], gn_y};
+        else
+            history_ring[1] <= history_ring[0];
+        for (int k = 2; k < 16; k++) begin
+            history_ring[k] <= history_ring[k-1];
         end
     end
 

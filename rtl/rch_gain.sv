@@ -1,7 +1,8 @@
-// Digital gain. Each track has its own u2.14 gain, set to the engine's initial gain while the
-// track is disabled and moved by the gain error of every symbol (g -= (err << 8) >> kg,
-// clamped to 0..65535). The interpolated sample is multiplied by the top 10 bits of the gain,
-// rounded and saturated to 10 bits over two stages.
+// Digital gain. Each track has its own u2.14 gain, which multiplies the interpolated sample
+// (top 10 bits, rounded and saturated to 10 bits) and is moved by the gain error of every
+// symbol (g -= (err << 8) >> kg, clamped to 0..65535). The 16 gains sit in a ring that
+// advances with the slot rotation, so the track at any ring position follows from ip_track
+// and the update lands at a fixed position without a read mux or write decode.
 module rch_gain (
     input  logic        clk,
     input  logic        rst_n,
@@ -15,7 +16,10 @@ module rch_gain (
     input  logic [9:0]  ip_x,
 
     input  logic        ge_valid,
+    // The slot order fixes the track of every update, so only the testbench checks ge_track
+    /* verilator lint_off UNUSEDSIGNAL */
     input  logic [3:0]  ge_track,
+    /* verilator lint_on UNUSEDSIGNAL */
     input  logic [10:0] ge_err,
 
     output logic        gn_valid,
@@ -23,24 +27,26 @@ module rch_gain (
     output logic [9:0]  gn_y
 );
 
-    // Documents the stage budget of the engine, nothing inside reads it
-    /* verilator lint_off UNUSEDPARAM */
     localparam int LATENCY = 2;
-    /* verilator lint_on UNUSEDPARAM */
 
-    logic [15:0] gain [16];
-    logic [15:0] track_active;
+    // Update position
+    // A symbol's gain error comes back from the timing loop 2 cycles after the equalizer's
+    // output, and is registered once more here. In that cycle the track has moved this many
+    // places round the ring. It must stay below 15 for the update to reach the next symbol.
+    localparam int EQUALIZER_LATENCY = 3;
+    localparam int ERROR_DELAY = 2;
+    localparam int UPDATE_POSITION = LATENCY + EQUALIZER_LATENCY + ERROR_DELAY + 1;
 
-    // Stage 1: gain read and partial products
-    // The multiply is split by gain bits over both stages, because the register-file read
-    // leaves too little of stage 1 for the whole 10x10 product.
-    logic [9:0]         selected_gain;
+    // gain_ring[k] and started[k] belong to track ip_track - k (mod 16)
+    logic [15:0] gain_ring [16];
+    logic [15:0] started;
+
+    // Stage 1: partial products
+    // The 10x10 multiply is split by gain bits over both stages to leave margin at the slow corner.
     logic signed [15:0] product_high;
     logic signed [15:0] product_low;
     logic               stage1_valid;
     logic [3:0]         stage1_track;
-
-    assign selected_gain = gain[ip_track][15:6];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -51,8 +57,8 @@ module rch_gain (
 
     always_ff @(posedge clk) begin
         stage1_track <= ip_track;
-        product_high <= $signed(ip_x) * $signed({1'b0, selected_gain[9:5]});
-        product_low <= $signed(ip_x) * $signed({1'b0, selected_gain[4:0]});
+        product_high <= $signed(ip_x) * $signed({1'b0, gain_ring[0][15:11]});
+        product_low <= $signed(ip_x) * $signed({1'b0, gain_ring[0][10:6]});
     end
 
     // Stage 2: sum, round and saturate
@@ -79,11 +85,10 @@ module rch_gain (
             gn_y <= 10'(rounded);
     end
 
-    // Gain update, step 1: scaled error
+    // Scaled gain error
     logic signed [18:0] error_scaled;
     logic signed [18:0] update_step;
     logic               update_valid;
-    logic [3:0]         update_track;
 
     assign error_scaled = 19'($signed(ge_err)) <<< 8;
 
@@ -95,15 +100,14 @@ module rch_gain (
     end
 
     always_ff @(posedge clk) begin
-        update_track <= ge_track;
         update_step <= error_scaled >>> gain_shift;
     end
 
-    // Gain update, step 2: clamped subtract into the register file
+    // Clamped subtract
     logic signed [19:0] updated_gain;
     logic [15:0]        clamped_gain;
 
-    assign updated_gain = $signed({4'b0, gain[update_track]}) - 20'(update_step);
+    assign updated_gain = $signed({4'b0, gain_ring[UPDATE_POSITION]}) - 20'(update_step);
 
     always_comb begin
         if (updated_gain < 20'sd0)
@@ -115,23 +119,30 @@ module rch_gain (
     end
 
     // Track start
-    // A track still counts as disabled for one cycle after its enable rises, so its
-    // first edge on the engine clock loads the initial gain even if the clock was gated off.
+    // A gain is reloaded as it wraps from the end of the ring to the front while its track is
+    // disabled, and again on the first wrap after the enable (started is still low then), so
+    // an initial gain written together with the enable is the one the track starts from.
+    logic [3:0] entering_track;
+    logic       keep_gain;
+
+    assign entering_track = ip_track + 4'd1;
+    assign keep_gain = started[15] && track_enable[entering_track];
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            track_active <= '0;
+            started <= '0;
         else
-            track_active <= track_enable;
+            started <= {started[14:0], track_enable[entering_track]};
     end
 
-    // Gain register file
+    // Gain ring
     always_ff @(posedge clk) begin
-        for (int t = 0; t < 16; t++) begin
-            if (!track_active[t])
-                gain[t] <= {initial_gain, 6'b0};
-            else if (update_valid && update_track == 4'(t))
-                gain[t] <= clamped_gain;
+        gain_ring[0] <= keep_gain ? gain_ring[15] : {initial_gain, 6'b0};
+        for (int k = 1; k < 16; k++) begin
+            gain_ring[k] <= gain_ring[k-1];
         end
+        if (update_valid)
+            gain_ring[UPDATE_POSITION+1] <= clamped_gain;
     end
 
 endmodule

@@ -1,7 +1,7 @@
 # Unit tests of the engine front end, each under Icarus Verilog and Verilator
 
 ROOT := ../../..
-BUILD := $(ROOT)/build/r4/unit
+BUILD ?= $(ROOT)/build/r4/unit
 RTL := $(ROOT)/rtl
 MODELS := $(ROOT)/tb/models
 

@@ -77,26 +77,35 @@ module tb_equalizer #(
         end
     endtask
 
-    task automatic drive(logic valid, int track, int y);
+    // Slots in strict rotation, the only order the engine produces
+    logic [3:0] slot = '0;
+
+    task automatic drive(logic valid, int y);
         @(negedge clk);
         check_output();
         gn_valid = valid;
-        gn_track = 4'(track);
+        gn_track = slot;
         gn_y = 10'(y);
         if (valid)
-            expected.push_back({1'b1, 4'(track), model_z(track, y)});
+            expected.push_back({1'b1, slot, model_z(int'(slot), y)});
         else
-            expected.push_back({1'b0, 4'(track), 10'd0});
+            expected.push_back({1'b0, slot, 10'd0});
+        slot = slot + 4'd1;
     endtask
 
-    // One rotation with a chance of an empty slot, then an idle tail for setting changes
+    // One rotation with a chance of an empty slot. Enables and taps change only between
+    // rotations, and a rotation of empty slots follows a change of taps, because the taps of
+    // a track are taken one cycle before its slot.
     task automatic rotation(int y_low, int y_high, int empty_percent);
         for (int t = 0; t < 16; t++) begin
             logic valid;
-            valid = track_enable[t] && ($urandom_range(0, 99) >= empty_percent);
-            drive(valid, t, $urandom_range(0, y_high - y_low) + y_low);
+            valid = track_enable[slot] && ($urandom_range(0, 99) >= empty_percent);
+            drive(valid, $urandom_range(0, y_high - y_low) + y_low);
         end
-        repeat (4) drive(1'b0, 0, 0);
+    endtask
+
+    task automatic idle();
+        repeat (16) drive(1'b0, 0);
     endtask
 
     task automatic set_tracks(logic [15:0] enable);
@@ -129,11 +138,13 @@ module tb_equalizer #(
 
         // Identity taps pass the input
         set_all_taps(identity);
+        idle();
         set_tracks(16'hffff);
         repeat (4) rotation(-512, 511, 0);
 
         // Last tap alone delays by EQ_TAPS-1 valid slots, empty slots do not shift
         set_all_taps(delay);
+        idle();
         repeat (10) rotation(-512, 511, 30);
 
         // Restart clears the delay line
@@ -144,21 +155,23 @@ module tb_equalizer #(
 
         // Saturation both ways
         set_all_taps(largest);
+        idle();
         repeat (2) rotation(300, 511, 0);
         repeat (2) rotation(-512, -300, 0);
 
-        // Random taps, inputs, empty slots and enables
-        for (int n = 0; n < 200; n++) begin
+        // Random taps, inputs, empty slots and enables, enables at least two rotations apart
+        for (int n = 0; n < 300; n++) begin
             if ($urandom_range(0, 7) == 0) begin
                 for (int w = 0; w < 40; w++) begin
                     coefficients[32*w +: 32] = $urandom();
                 end
+                idle();
             end
-            if ($urandom_range(0, 7) == 0)
+            if (n % 2 == 0 && $urandom_range(0, 3) == 0)
                 set_tracks(16'($urandom()));
             rotation(-512, 511, 20);
         end
-        repeat (LATENCY + 1) drive(1'b0, 0, 0);
+        idle();
 
         if (errors == 0 && saturated > 0 && checked > 4000)
             $display("PASS tb_equalizer EQ_TAPS=%0d (%0d slots, %0d saturated)", EQ_TAPS, checked, saturated);

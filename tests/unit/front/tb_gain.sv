@@ -59,52 +59,80 @@ module tb_gain;
         end
     endtask
 
-    // One rotation: track k enters in cycle k, its gain error follows 3 cycles later.
-    // Enables and settings change only in the idle tail, as the engine allows.
-    task automatic rotation(int x_low, int x_high, int err_low, int err_high);
-        int x;
-        int err;
-        int step;
-        for (int cycle = 0; cycle < 24; cycle++) begin
-            @(negedge clk);
-            check_output();
-            ip_valid = 1'b0;
-            ge_valid = 1'b0;
-            if (cycle < 16) begin
-                x = $urandom_range(0, x_high - x_low) + x_low;
-                ip_valid = track_enable[cycle];
-                ip_track = 4'(cycle);
-                ip_x = 10'(x);
-                expected.push_back({ip_valid, 4'(cycle), model_y(x, model_gain[cycle])});
-                if (ip_valid && $signed(model_y(x, model_gain[cycle])) != (x * (model_gain[cycle] >> 6) + 128) >>> 8)
-                    saturated++;
-            end else begin
-                expected.push_back(15'd0);
-            end
-            if (cycle >= 3 && cycle < 19 && track_enable[cycle-3]) begin
-                err = $urandom_range(0, err_high - err_low) + err_low;
-                ge_valid = 1'b1;
-                ge_track = 4'(cycle - 3);
-                ge_err = 11'(err);
-                step = (err * 256) >>> gain_shift;
-                model_gain[cycle-3] -= step;
-                if (model_gain[cycle-3] < 0 || model_gain[cycle-3] > 65535)
-                    clamped++;
-                if (model_gain[cycle-3] < 0)
-                    model_gain[cycle-3] = 0;
-                if (model_gain[cycle-3] > 65535)
-                    model_gain[cycle-3] = 65535;
-            end
+    // The engine's schedule: gain 2 cycles, equalizer 3, then the timing loop's gain error 2
+    localparam int ERROR_DELAY = LATENCY + 3 + 2;
+
+    // Slots in strict rotation, the only order the engine produces. Each slot's {valid, track}
+    // comes back as a gain error ERROR_DELAY cycles later. Enables and settings change only
+    // between rotations.
+    logic [4:0] in_flight [$];
+    logic [3:0] slot = '0;
+    logic       running = 1'b0;
+    int         err_low = 0;
+    int         err_high = 0;
+
+    // The gain registers an error with the gain shift of the next clock edge, so the model
+    // applies it one step later, when a setting changed between rotations has taken effect
+    logic [4:0] applying = '0;
+    int         applying_err = 0;
+
+    task automatic apply_update();
+        int step_size;
+        int t;
+        t = int'(applying[3:0]);
+        // A disabled track reloads its gain, so an update still in flight has no effect
+        if (applying[4] && track_enable[t]) begin
+            step_size = (applying_err * 256) >>> gain_shift;
+            model_gain[t] -= step_size;
+            if (model_gain[t] < 0 || model_gain[t] > 65535)
+                clamped++;
+            if (model_gain[t] < 0)
+                model_gain[t] = 0;
+            if (model_gain[t] > 65535)
+                model_gain[t] = 65535;
+        end
+    endtask
+
+    task automatic step(logic valid, int x);
+        @(negedge clk);
+        check_output();
+        apply_update();
+        running = 1'b1;
+        ip_valid = valid;
+        ip_track = slot;
+        ip_x = 10'(x);
+        expected.push_back({valid, slot, model_y(x, model_gain[slot])});
+        if (valid && $signed(model_y(x, model_gain[slot])) != (x * (model_gain[slot] >> 6) + 128) >>> 8)
+            saturated++;
+        in_flight.push_back({valid, slot});
+        applying = in_flight.pop_front();
+        applying_err = applying[4] ? $urandom_range(0, err_high - err_low) + err_low : 0;
+        ge_valid = applying[4];
+        ge_track = applying[3:0];
+        ge_err = 11'(applying_err);
+        slot = slot + 4'd1;
+    endtask
+
+    task automatic rotation(int x_low, int x_high, int error_low, int error_high);
+        err_low = error_low;
+        err_high = error_high;
+        for (int t = 0; t < 16; t++) begin
+            step(track_enable[slot], $urandom_range(0, x_high - x_low) + x_low);
         end
     endtask
 
     task automatic idle();
-        @(negedge clk);
-        check_output();
-        ip_valid = 1'b0;
-        ge_valid = 1'b0;
-        expected.push_back(15'd0);
+        repeat (16) step(1'b0, 0);
     endtask
+
+    // The update must meet its own track at the ring position where the gain applies it
+    always @(posedge clk) begin
+        if (running && ge_track !== 4'(ip_track - 4'(dut.UPDATE_POSITION - 1))) begin
+            $display("FAIL gain error of track %0d meets track %0d in the ring", ge_track,
+                     4'(ip_track - 4'(dut.UPDATE_POSITION - 1)));
+            errors++;
+        end
+    end
 
     task automatic set_tracks(logic [15:0] enable, logic [9:0] gain, logic [3:0] shift);
         for (int t = 0; t < 16; t++) begin
@@ -120,8 +148,12 @@ module tb_gain;
         for (int t = 0; t < 16; t++) begin
             model_gain[t] = 0;
         end
+        for (int n = 0; n < ERROR_DELAY; n++) begin
+            in_flight.push_back({1'b0, 4'(n - ERROR_DELAY)});
+        end
         repeat (2) @(negedge clk);
         rst_n = 1'b1;
+        idle();
 
         // Unity gain passes the sample
         set_tracks(16'h0000, 10'h100, 4'd8);
@@ -146,14 +178,14 @@ module tb_gain;
         set_tracks(16'hffff, 10'h0c0, 4'd8);
         rotation(-512, 511, 0, 0);
 
-        // Random errors, enables and settings
+        // Random errors, enables and settings, at least two rotations apart
         for (int n = 0; n < 300; n++) begin
-            if ($urandom_range(0, 3) == 0)
+            if (n % 2 == 0 && $urandom_range(0, 1) == 0)
                 set_tracks(16'($urandom()), 10'($urandom()), 4'($urandom_range(0, 12)));
             rotation(-512, 511, -200, 200);
         end
 
-        repeat (LATENCY + 1) idle();
+        idle();
         if (errors == 0 && saturated > 0 && clamped > 0)
             $display("PASS tb_gain (%0d slots, %0d saturated, %0d clamped updates)", checked, saturated, clamped);
         else
