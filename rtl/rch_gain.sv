@@ -92,6 +92,11 @@ module rch_gain (
 
     assign error_scaled = 19'($signed(ge_err)) <<< 8;
 
+    // Round half up, as every loop shift does
+    logic signed [18:0] rounding;
+
+    assign rounding = (gain_shift == 4'd0) ? 19'sd0 : 19'sd1 <<< (gain_shift - 4'd1);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             update_valid <= 1'b0;
@@ -100,7 +105,7 @@ module rch_gain (
     end
 
     always_ff @(posedge clk) begin
-        update_step <= error_scaled >>> gain_shift;
+        update_step <= (error_scaled + rounding) >>> gain_shift;
     end
 
     // Clamped subtract

@@ -82,7 +82,8 @@ module tb_gain;
         t = int'(applying[3:0]);
         // A disabled track reloads its gain, so an update still in flight has no effect
         if (applying[4] && track_enable[t]) begin
-            step_size = (applying_err * 256) >>> gain_shift;
+            // Round half up, as the loop shifts do
+            step_size = (applying_err * 256 + (gain_shift == 0 ? 0 : 1 << (gain_shift - 1))) >>> gain_shift;
             model_gain[t] -= step_size;
             if (model_gain[t] < 0 || model_gain[t] > 65535)
                 clamped++;
