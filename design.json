@@ -65,12 +65,32 @@
   "bench": {
     "top": "walvis_rch_tb",
     "files": [
+      "tb/walvis_rch_rate_rule.sv",
       "tb/walvis_rch_tb.sv"
     ],
     "inc": [],
-    "data": [],
-    "seconds": null,
-    "plusargs": []
+    "data": [
+      "tests/cases/workload",
+      "tests/cases/legacy",
+      "tests/cases/slow0p1",
+      "tests/cases/fast1p",
+      "tests/cases/dropout",
+      "tests/cases/combine"
+    ],
+    "seconds": 8,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=legacy",
+      "+test=rate_switch",
+      "+test=resets",
+      "+test=registers",
+      "+test=backpressure",
+      "+test=slow0p1",
+      "+test=fast1p",
+      "+test=dropout",
+      "+test=combine"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/rch_model.py",
