@@ -1,10 +1,9 @@
 // Acquisition and sync control of the 16 tracks of an engine, one detected bit per valid slot.
 // Each track walks OFF, ACQUIRE, SEARCH and DATA. In SEARCH the last 16 bits are matched against
 // the sync mark within the set number of bit errors, and in DATA the bits are packed MSB first into
-// bytes that go to the track's 64-byte area of the byte buffer. Only the first ACQUIRE after a track
-// is enabled runs the timing loop in acquisition mode. Bytes are kept in whole words: the
-// write pointer that byte_out sees moves only when a word is complete, and a word whose first byte
-// finds the buffer full is dropped whole, so every word read out belongs to one block.
+// bytes that go to the track's 64-byte area of the byte buffer. The contexts that only the slot
+// uses travel in rings with the slot rotation, and those that other units read by track stay in
+// per-track registers, which are read one cycle ahead of the track's slot.
 module rch_sync_ctrl (
     input  logic         clk,
     input  logic         clk_free,
@@ -52,66 +51,150 @@ module rch_sync_ctrl (
     localparam logic [1:0] SEARCH = 2'd2;
     localparam logic [1:0] DATA = 2'd3;
 
-    // Per-track contexts
+    // Ring contexts
+    // Entry k of a ring belongs to track vb_track - k (mod 16), so entry 0 is the slot's track and
+    // entry 15 the track of the next slot. This holds because vb_track advances by one in every
+    // cycle, valid or not. An empty slot passes its context on unchanged.
     // The shift register keeps 15 bits. With the incoming bit they make the 16 that are compared. It
     // shifts on every slot of the track in every state, and only a disable clears it.
     // In DATA the counter holds the bit index in the block: bits 2:0 the bit, 4:3 the byte in the
     // word, 14:5 the word. In ACQUIRE and SEARCH it counts symbols.
+    logic [14:0] count_ring [16];
+    logic [14:0] shift_ring [16];
+    logic [7:0]  weak_ring [16];
+    logic        drop_ring [16];
+
+    // Per-track registers
+    // fresh marks a track whose ring context has to be taken as clear, because the track has been
+    // disabled (or reset) since its context last passed the slot.
     logic [1:0]  state [16];
     logic [15:0] acquisition;
-    logic [14:0] count [16];
-    logic [14:0] shift [16];
-    logic [7:0]  weak_run [16];
-    logic        drop_word [16];
+    logic [15:0] fresh;
     logic [5:0]  word_pointer [16];
     logic [15:0] first_word [16];
     logic [7:0]  lost [16];
     logic [15:0] written [16];
 
-    // Slot read
+    // Next track
+    // One cycle ahead of its slot, the next track's registers are read and the compares that need
+    // only its context are made, which keeps the read muxes and the mark distance off the slot path.
+    // The sync configuration is sampled here one cycle before it is used, which no register write
+    // can tell apart from a write one cycle later.
+    logic [3:0]  coming_track;
+    logic        coming_fresh;
+    logic [1:0]  coming_state;
+    logic [14:0] coming_count;
+    logic [14:0] coming_shift;
+    logic [7:0]  coming_weak_run;
+    logic        coming_drop_word;
+
+    assign coming_track = vb_track + 4'd1;
+    assign coming_fresh = fresh[coming_track] || !track_enable[coming_track];
+    assign coming_count = coming_fresh ? 15'd0 : count_ring[15];
+    assign coming_shift = coming_fresh ? 15'd0 : shift_ring[15];
+    assign coming_weak_run = coming_fresh ? 8'd0 : weak_ring[15];
+    assign coming_drop_word = coming_fresh ? 1'b0 : drop_ring[15];
+
+    // The state as it will be in the slot, after this cycle's enable or disable
+    always_comb begin
+        if (!track_enable[coming_track])
+            coming_state = OFF;
+        else if (state[coming_track] == OFF)
+            coming_state = ACQUIRE;
+        else
+            coming_state = state[coming_track];
+    end
+
+    // Mark distance over the 15 kept bits, finished with the incoming bit in the slot
+    logic [14:0] coming_difference;
+    logic [4:0]  coming_distance;
+    logic        coming_match_zero;
+    logic        coming_match_one;
+
+    assign coming_difference = coming_shift ^ sync_mark[15:1];
+
+    always_comb begin
+        coming_distance = 5'd0;
+        for (int i = 0; i < 15; i++)
+            coming_distance = coming_distance + 5'(coming_difference[i]);
+    end
+
+    assign coming_match_zero = coming_distance + 5'(sync_mark[0]) <= {3'd0, sync_tolerance};
+    assign coming_match_one = coming_distance + 5'(!sync_mark[0]) <= {3'd0, sync_tolerance};
+
+    // Counter ends and weak limit
+    // The weak run reaches the dropout length in the slot exactly when a weak bit arrives and the
+    // run is already one short of it (or saturated).
+    logic [14:0] coming_count_plus;
+    logic [11:0] coming_bytes_plus;
+    logic        coming_acquire_end;
+    logic        coming_search_end;
+    logic        coming_block_end;
+    logic        coming_weak_limit;
+
+    assign coming_count_plus = coming_count + 15'd1;
+    assign coming_bytes_plus = coming_count[14:3] + 12'd1;
+    assign coming_acquire_end = coming_count_plus >= {5'd0, acq_length};
+    assign coming_search_end = coming_count_plus >= {5'd0, search_length};
+    assign coming_block_end = coming_bytes_plus >= {block_words, 2'b00};
+    assign coming_weak_limit = dropout_length != 8'd0 && coming_weak_run >= dropout_length - 8'd1;
+
+    // Slot operands
     logic [1:0]  slot_state;
+    logic [5:0]  slot_word_pointer;
+    logic [7:0]  slot_lost;
+    logic [15:0] slot_written;
+    logic        slot_match_zero;
+    logic        slot_match_one;
+    logic        slot_acquire_end;
+    logic        slot_search_end;
+    logic        slot_block_end;
+    logic        slot_weak_limit;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            slot_state <= OFF;
+        else
+            slot_state <= coming_state;
+    end
+
+    always_ff @(posedge clk) begin
+        slot_word_pointer <= word_pointer[coming_track];
+        slot_lost <= lost[coming_track];
+        slot_written <= written[coming_track];
+        slot_match_zero <= coming_match_zero;
+        slot_match_one <= coming_match_one;
+        slot_acquire_end <= coming_acquire_end;
+        slot_search_end <= coming_search_end;
+        slot_block_end <= coming_block_end;
+        slot_weak_limit <= coming_weak_limit;
+    end
+
     logic [14:0] slot_count;
     logic [14:0] slot_shift;
     logic [7:0]  slot_weak_run;
     logic        slot_drop_word;
-    logic [5:0]  slot_word_pointer;
-    logic [15:0] slot_first_word;
-    logic [7:0]  slot_lost;
-    logic [15:0] slot_written;
     logic [5:0]  slot_read_pointer;
     logic        slot_enabled;
+    logic        slot_active;
 
-    assign slot_state = state[vb_track];
-    assign slot_count = count[vb_track];
-    assign slot_shift = shift[vb_track];
-    assign slot_weak_run = weak_run[vb_track];
-    assign slot_drop_word = drop_word[vb_track];
-    assign slot_word_pointer = word_pointer[vb_track];
-    assign slot_first_word = first_word[vb_track];
-    assign slot_lost = lost[vb_track];
-    assign slot_written = written[vb_track];
+    assign slot_count = count_ring[0];
+    assign slot_shift = shift_ring[0];
+    assign slot_weak_run = weak_ring[0];
+    assign slot_drop_word = drop_ring[0];
     assign slot_read_pointer = read_pointer[6*vb_track +: 6];
     assign slot_enabled = track_enable[vb_track];
+    assign slot_active = vb_valid && slot_enabled && slot_state != OFF;
 
     // Mark match and dropout
-    logic [15:0] next_shift;
-    logic [15:0] mark_difference;
-    logic [4:0]  mark_distance;
+    logic [14:0] next_shift;
     logic        mark_found;
     logic [7:0]  next_weak_run;
     logic        dropout;
     logic [14:0] count_plus;
 
-    assign next_shift = {slot_shift, vb_bit};
-    assign mark_difference = next_shift ^ sync_mark;
-
-    always_comb begin
-        mark_distance = 5'd0;
-        for (int i = 0; i < 16; i++)
-            mark_distance = mark_distance + 5'(mark_difference[i]);
-    end
-
-    assign mark_found = mark_distance <= {3'd0, sync_tolerance};
+    assign next_shift = {slot_shift[13:0], vb_bit};
+    assign mark_found = vb_bit ? slot_match_one : slot_match_zero;
     assign count_plus = slot_count + 15'd1;
 
     always_comb begin
@@ -125,33 +208,36 @@ module rch_sync_ctrl (
 
     // A dropout length of 0 turns dropout detection off. The weak run also counts in ACQUIRE, so a
     // track that enters SEARCH on a weak signal can drop out at its first SEARCH symbol.
-    assign dropout = (slot_state == SEARCH || slot_state == DATA) && dropout_length != 8'd0
-                     && next_weak_run >= dropout_length;
+    assign dropout = (slot_state == SEARCH || slot_state == DATA) && vb_weak && slot_weak_limit;
 
     // Byte assembly
+    // Bytes are kept in whole words. The write pointer that byte_out sees moves only when a word is
+    // complete, and a word whose first byte finds the buffer full is dropped whole, so every word
+    // read out belongs to one block. The buffer is full when the write pointer is 16 words ahead of
+    // the read pointer, tested as an equality to keep a subtract off the slot path.
     logic        byte_done;
     logic [1:0]  byte_index;
-    logic [9:0]  word_index;
-    logic [11:0] bytes_plus;
+    logic        block_start;
+    logic [5:0]  full_pointer;
     logic        buffer_full;
     logic        block_done;
 
     assign byte_done = slot_count[2:0] == 3'd7;
     assign byte_index = slot_count[4:3];
-    assign word_index = slot_count[14:5];
-    assign bytes_plus = slot_count[14:3] + 12'd1;
-    assign buffer_full = 6'(slot_word_pointer - slot_read_pointer) == 6'd16;
-    assign block_done = byte_done && bytes_plus >= {block_words, 2'b00};
+    assign block_start = slot_count[14:5] == 10'd0;
+    assign full_pointer = {slot_word_pointer[5:4] - 2'd1, slot_word_pointer[3:0]};
+    assign buffer_full = slot_read_pointer == full_pointer;
+    assign block_done = byte_done && slot_block_end;
 
     // Slot next state
     logic [1:0]  next_state;
     logic [14:0] next_count;
     logic        next_drop_word;
     logic [5:0]  next_word_pointer;
-    logic [15:0] next_first_word;
     logic [7:0]  next_lost;
     logic [15:0] next_written;
     logic        write_byte;
+    logic        open_word;
     logic        acquire_done;
     logic        found;
     logic        lose;
@@ -162,8 +248,8 @@ module rch_sync_ctrl (
         next_count = count_plus;
         next_drop_word = slot_drop_word;
         next_word_pointer = slot_word_pointer;
-        next_first_word = slot_first_word;
         write_byte = 1'b0;
+        open_word = 1'b0;
         acquire_done = 1'b0;
         found = 1'b0;
         lose = 1'b0;
@@ -171,7 +257,7 @@ module rch_sync_ctrl (
 
         case (slot_state)
             ACQUIRE: begin
-                if (count_plus >= {5'd0, acq_length}) begin
+                if (slot_acquire_end) begin
                     next_state = SEARCH;
                     next_count = 15'd0;
                     acquire_done = 1'b1;
@@ -185,7 +271,7 @@ module rch_sync_ctrl (
                     next_state = DATA;
                     next_count = 15'd0;
                     found = 1'b1;
-                end else if (count_plus >= {5'd0, search_length}) begin
+                end else if (slot_search_end) begin
                     lose = 1'b1;
                 end
             end
@@ -198,8 +284,7 @@ module rch_sync_ctrl (
                         next_drop_word = buffer_full;
                         overflow = buffer_full;
                         write_byte = !buffer_full;
-                        if (!buffer_full)
-                            next_first_word[slot_word_pointer[3:0]] = word_index == 10'd0;
+                        open_word = !buffer_full;
                     end else begin
                         write_byte = !slot_drop_word;
                     end
@@ -234,16 +319,43 @@ module rch_sync_ctrl (
     assign next_lost = (lose && slot_lost != 8'hff) ? slot_lost + 8'd1 : slot_lost;
     assign next_written = write_byte ? slot_written + 16'd1 : slot_written;
 
-    // Context update
-    // A disabled track is held in OFF with a clear counter and shift register. The word pointer,
-    // the lost count and the byte count live on across a disable. The acquisition flag is set at
-    // the enable and cleared when that first ACQUIRE ends, so it never covers an ACQUIRE after a loss.
+    // Rings
+    always_ff @(posedge clk) begin
+        count_ring[0] <= coming_count;
+        shift_ring[0] <= coming_shift;
+        weak_ring[0] <= coming_weak_run;
+        drop_ring[0] <= coming_drop_word;
+
+        if (slot_active) begin
+            count_ring[1] <= next_count;
+            shift_ring[1] <= next_shift;
+            weak_ring[1] <= kept_weak_run;
+            drop_ring[1] <= next_drop_word;
+        end else begin
+            count_ring[1] <= slot_count;
+            shift_ring[1] <= slot_shift;
+            weak_ring[1] <= slot_weak_run;
+            drop_ring[1] <= slot_drop_word;
+        end
+
+        for (int k = 2; k < 16; k++) begin
+            count_ring[k] <= count_ring[k-1];
+            shift_ring[k] <= shift_ring[k-1];
+            weak_ring[k] <= weak_ring[k-1];
+            drop_ring[k] <= drop_ring[k-1];
+        end
+    end
+
+    // Per-track update
+    // A disabled track is held in OFF and its ring context counts as clear. The word pointer, the
+    // lost count and the byte count live on across a disable. The acquisition flag is set at the
+    // enable and cleared when that first ACQUIRE ends, so it never covers an ACQUIRE after a loss.
     logic [15:0] slot_hit;
     logic [15:0] start;
 
     always_comb begin
         for (int t = 0; t < 16; t++) begin
-            slot_hit[t] = vb_valid && vb_track == 4'(t) && track_enable[t] && state[t] != OFF;
+            slot_hit[t] = slot_active && vb_track == 4'(t);
             start[t] = track_enable[t] && state[t] == OFF;
         end
     end
@@ -251,12 +363,9 @@ module rch_sync_ctrl (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             acquisition <= 16'd0;
+            fresh <= 16'hffff;
             for (int t = 0; t < 16; t++) begin
                 state[t] <= OFF;
-                count[t] <= 15'd0;
-                shift[t] <= 15'd0;
-                weak_run[t] <= 8'd0;
-                drop_word[t] <= 1'b0;
                 word_pointer[t] <= 6'd0;
                 first_word[t] <= 16'd0;
                 lost[t] <= 8'd0;
@@ -264,13 +373,14 @@ module rch_sync_ctrl (
             end
         end else begin
             for (int t = 0; t < 16; t++) begin
+                if (!track_enable[t])
+                    fresh[t] <= 1'b1;
+                else if (vb_track == 4'(t))
+                    fresh[t] <= 1'b0;
+
                 if (!track_enable[t]) begin
                     state[t] <= OFF;
                     acquisition[t] <= 1'b0;
-                    count[t] <= 15'd0;
-                    shift[t] <= 15'd0;
-                    weak_run[t] <= 8'd0;
-                    drop_word[t] <= 1'b0;
                 end else if (start[t]) begin
                     state[t] <= ACQUIRE;
                     acquisition[t] <= 1'b1;
@@ -278,12 +388,9 @@ module rch_sync_ctrl (
                     state[t] <= next_state;
                     if (acquire_done)
                         acquisition[t] <= 1'b0;
-                    count[t] <= next_count;
-                    shift[t] <= next_shift[14:0];
-                    weak_run[t] <= kept_weak_run;
-                    drop_word[t] <= next_drop_word;
                     word_pointer[t] <= next_word_pointer;
-                    first_word[t] <= next_first_word;
+                    if (open_word)
+                        first_word[t][slot_word_pointer[3:0]] <= block_start;
                     lost[t] <= next_lost;
                     written[t] <= next_written;
                 end
@@ -292,10 +399,6 @@ module rch_sync_ctrl (
     end
 
     // Byte buffer write
-    logic slot_active;
-
-    assign slot_active = vb_valid && slot_enabled && slot_state != OFF;
-
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             byte_write_enable <= 1'b0;

@@ -242,13 +242,16 @@ module tb_sync_ctrl;
     end
 
     // Slot driver
+    // The track advances in every cycle from time zero on, as the slot counter of the engine does.
     int cycle;
     int slot_seed;
+    int slot_counter = 0;
 
     always @(negedge clk) begin
         int t;
 
-        t = cycle % 16;
+        t = slot_counter % 16;
+        slot_counter++;
         vb_valid = 1'b0;
         vb_track = 4'(t);
         vb_bit = 1'b0;
@@ -305,7 +308,8 @@ module tb_sync_ctrl;
     end
 
     // Slot trace for the comparison with the reference model
-    // Each slot that the sync control takes is logged with the context it leaves behind.
+    // Each slot that the sync control takes is logged with the context it leaves behind, which is
+    // in entry 1 of the rings just after the slot.
     always @(posedge clk) begin
         if (rst_n && vb_valid && track_enable[vb_track] && sync_state[3*vb_track +: 3] != 3'd0) begin
             int t;
@@ -317,11 +321,23 @@ module tb_sync_ctrl;
             w = vb_weak;
             #1;
             $display("slot %0d %0d %0d state %0d acquire %0d restart %0d count %0d shift %0d weak %0d lost %0d drop %0d write %0d %0d",
-                     t, b, w, sync_state[3*t +: 3], acquire[t], restart[t], u_sync_ctrl.count[t],
-                     u_sync_ctrl.shift[t], u_sync_ctrl.weak_run[t], lost_count[8*t +: 8],
-                     u_sync_ctrl.drop_word[t], byte_write_enable && byte_write_address[9:6] == 4'(t),
+                     t, b, w, sync_state[3*t +: 3], acquire[t], restart[t], u_sync_ctrl.count_ring[1],
+                     u_sync_ctrl.shift_ring[1], u_sync_ctrl.weak_ring[1], lost_count[8*t +: 8],
+                     u_sync_ctrl.drop_ring[1], byte_write_enable && byte_write_address[9:6] == 4'(t),
                      byte_write_data);
         end
+    end
+
+    // Slot rotation
+    // The rings hold their contexts by position, so the track must advance by one in every cycle.
+    logic [3:0] last_track;
+
+    always @(posedge clk) begin
+        if (slot_counter > 1 && vb_track != last_track + 4'd1) begin
+            errors++;
+            $display("cycle %0d: track %0d follows track %0d", cycle, vb_track, last_track);
+        end
+        last_track <= vb_track;
     end
 
     // Acquisition mode
@@ -484,7 +500,9 @@ module tb_sync_ctrl;
         expect_equal("track 7 lost count", int'(lost_count[63:56]), 1);
         expect_equal("track 8 lost count", int'(lost_count[71:64]), 1);
         expect_equal("track 9 lost count", int'(lost_count[79:72]), 0);
-        expect_equal("track 9 weak run", int'(u_sync_ctrl.weak_run[9]), 255);
+        // Ring entry k holds track vb_track - k once the driver has set this cycle's track
+        #1;
+        expect_equal("track 9 weak run", int'(u_sync_ctrl.weak_ring[4'(vb_track - 4'd9)]), 255);
         expect_equal("lost events", lost_events, 5);
         expect_equal("found events", found_events >= 7 + 12 ? 1 : 0, 1);
         expect_equal("overflow events", overflow_events > 0 ? 1 : 0, 1);
