@@ -7,7 +7,7 @@
 // the registers, the byte output and the byte buffer's read port stay on the ungated clock.
 module rch_engine #(
     parameter bit ENGINE = 1'b0,
-    parameter int EQ_TAPS = 6
+    parameter int EQ_TAPS = 4
 ) (
     input  wire         clk,
     input  wire         rst_n,

@@ -1,6 +1,6 @@
 // walvis-rch 32-track tape read channel, two engines of 16 tracks each
 module walvis_rch #(
-    parameter int EQ_TAPS = 6
+    parameter int EQ_TAPS = 4
 ) (
     input  wire        clk_hi,
     input  wire        clk_lo,

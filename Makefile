@@ -1,0 +1,68 @@
+# walvis_rch: build, test and sign-off entry points
+
+SIGNOFF_CONFIG := signoff/walvis_rch.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: test ci lint units bench mutants coverage sim rate-switch reset-x model-cases model-long \
+	early check-floorplan signoff views clean
+
+# The README's test command, also run by CI
+test: ci
+
+ci: bench units sim place check-floorplan early
+
+# Function
+lint:
+	verilator --lint-only -Wall -Wno-fatal --top-module walvis_rch $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+		$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v -DFUNCTIONAL -DUNIT_DELAY= \
+		tests/unit/top/kit_models.vlt tb/models/*.v rtl/*.sv
+
+units:
+	$(MAKE) -C tests/unit/front all
+	sh tests/unit/sample_read_rtl/run.sh
+	sh tests/unit/timing_loop/run.sh
+	sh tests/unit/viterbi/run.sh
+	sh tests/unit/sync_ctrl/run.sh
+	sh tests/unit/top/run.sh
+	$(MAKE) -C tests/unit/sample_read
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants --out build/signoff/mutants -j $(SIGNOFF_CORES)
+
+coverage:
+	signoff run $(SIGNOFF_CONFIG) --only coverage --out build/signoff/coverage -j $(SIGNOFF_CORES)
+
+# Own simulations: rate switching and four-state reset
+sim: rate-switch reset-x
+
+rate-switch:
+	sh tests/rate_switch/run.sh
+
+reset-x:
+	sh tests/reset_x/run.sh
+
+# Reference model
+model-cases:
+	$(MAKE) -C model cases
+
+# Outside CI: 10^6 symbols a track, about 40 minutes
+model-long:
+	$(MAKE) -C model long-run
+
+# Physical design through global route
+include flow/flow.mk
+
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+
+check-floorplan: place
+	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb flow/config.mk
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+clean:
+	rm -rf build/flow build/signoff build/unit

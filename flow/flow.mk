@@ -1,0 +1,44 @@
+# ORFS stages through global route, built under build/flow/
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+FLOW_WORK := $(CURDIR)/build/flow
+FLOW_VIEWS := $(FLOW_WORK)/views
+FLOW_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8 sky130_sram_1kbyte_1rw1r_8x1024_8
+FLOW_VIEW_FILES := $(foreach macro,$(FLOW_SRAMS),$(FLOW_VIEWS)/$(macro).lef $(FLOW_VIEWS)/$(macro)_TT_1p8V_25C.lib)
+
+# ORFS runs from the repository root, where the constraints find their parts.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+	SRAM_VIEWS=$(FLOW_VIEWS) NUM_CORES=$(FLOW_CORES)
+
+.PHONY: synth floorplan place groute clean-synth clean-floorplan clean-place clean-groute
+
+$(FLOW_VIEW_FILES) &: flow/views.sh
+	sh flow/views.sh $(FLOW_VIEWS)
+
+synth: $(FLOW_VIEW_FILES)
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+groute: place
+	$(ORFS) cts grt
+
+# Each clean also removes the stages after it.
+clean-groute:
+	$(ORFS) clean_cts clean_route
+
+clean-place: clean-groute
+	$(ORFS) clean_place
+
+clean-floorplan: clean-place
+	$(ORFS) clean_floorplan
+
+clean-synth: clean-floorplan
+	$(ORFS) clean_synth
+	rm -rf $(FLOW_VIEWS)

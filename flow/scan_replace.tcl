@@ -1,0 +1,61 @@
+# Sourced by floorplan.tcl (POST_FLOORPLAN_TCL) ahead of sizing the outline
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# Clock-mux and synchronizer flops stay plain, so that case analysis and the
+# crossing checks still find them by name and scan never drives a clock select.
+proc keep_plain { path } {
+  if { [regexp {^(u_rate_mux|u_rc_scan_mux|u_aclk_scan_mux)/} $path] } {
+    return 1
+  }
+  return [regexp {(^|/)u_stage[12]$} $path]
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+if { $scan_enable eq "NULL" } {
+  utl::error FLW 10 "Port scan_en has no net."
+}
+
+set replaced 0
+set kept 0
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if { ![regexp {^sky130_fd_sc_hd__(e?df[a-z]+_[0-9]+)$} $master_name -> flop] } {
+    continue
+  }
+  set path [string map {. / \\ {}} [$inst getName]]
+  if { [keep_plain $path] } {
+    incr kept
+    continue
+  }
+  set scan_master [$db findMaster sky130_fd_sc_hd__s$flop]
+  if { $scan_master eq "NULL" } {
+    utl::error FLW 11 "No scan twin for $master_name ($path)."
+  }
+
+  # new instance, same nets, same name
+  set name [$inst getName]
+  set scan_flop [odb::dbInst_create $block $scan_master "${name}_scan"]
+  set module [$inst getModule]
+  if { $module ne "NULL" && $module ne [$block getTopModule] } {
+    $module addInst $scan_flop
+  }
+  foreach iterm [$inst getITerms] {
+    set pin [$scan_flop findITerm [[$iterm getMTerm] getName]]
+    set net [$iterm getNet]
+    if { $net ne "NULL" } {
+      $pin connect $net
+    }
+    set module_net [$iterm getModNet]
+    if { $module_net ne "NULL" } {
+      $pin connect $module_net
+    }
+  }
+  odb::dbInst_destroy $inst
+  $scan_flop rename $name
+  [$scan_flop findITerm SCE] connect $scan_enable
+  incr replaced
+}
+
+utl::report "Scan replacement: $replaced flops replaced, $kept clock-mux and synchronizer flops kept plain."
