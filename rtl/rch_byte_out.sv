@@ -43,12 +43,17 @@ module rch_byte_out (
     logic [23:0] assembled;
 
     // Round-robin choice
+    // The track after the last one served is found as the lowest pending track above it, or else
+    // the lowest pending track. later_tracks marks the tracks above the last one served, so the
+    // choice is two priority picks and a one-hot select with no adder or rotator in the path.
     logic [15:0] pending;
-    logic [31:0] rotated;
-    logic [3:0]  last_track;
-    logic [3:0]  offset;
+    logic [15:0] later_tracks;
+    logic [15:0] later_pending;
+    logic [15:0] candidates;
+    logic [15:0] grant;
     logic        any_pending;
     logic [3:0]  chosen;
+    logic [3:0]  chosen_slot;
     logic        start;
 
     always_comb begin
@@ -56,18 +61,22 @@ module rch_byte_out (
             pending[t] = track_enable[t] && write_pointer[6*t +: 6] != read_word[t];
     end
 
-    assign rotated = {pending, pending} >> (last_track + 4'd1);
+    assign later_pending = pending & later_tracks;
+    assign candidates = later_pending != 16'd0 ? later_pending : pending;
+    assign grant = candidates & (~candidates + 16'd1);
     assign any_pending = pending != 16'd0;
 
     always_comb begin
-        offset = 4'd0;
-        for (int i = 15; i >= 0; i--) begin
-            if (rotated[i])
-                offset = 4'(i);
+        chosen = 4'd0;
+        chosen_slot = 4'd0;
+        for (int t = 0; t < 16; t++) begin
+            if (grant[t]) begin
+                chosen = chosen | 4'(t);
+                chosen_slot = chosen_slot | read_word[t][3:0];
+            end
         end
     end
 
-    assign chosen = last_track + 4'd1 + offset;
     assign start = !busy && any_pending && queue_count != 2'd2;
 
     // Address sequence
@@ -76,23 +85,21 @@ module rch_byte_out (
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             busy <= 1'b0;
-            last_track <= 4'd15;
+            later_tracks <= 16'd0;
             read_track <= 4'd0;
             read_slot <= 4'd0;
-            read_first <= 1'b0;
             next_byte <= 2'd0;
             byte_read_enable <= 1'b0;
             byte_read_address <= 10'd0;
         end else begin
             if (start) begin
                 busy <= 1'b1;
-                last_track <= chosen;
+                later_tracks <= ~((grant << 1) - 16'd1);
                 read_track <= chosen;
-                read_slot <= read_word[chosen][3:0];
-                read_first <= block_first[{chosen, read_word[chosen][3:0]}];
+                read_slot <= chosen_slot;
                 next_byte <= 2'd1;
                 byte_read_enable <= 1'b1;
-                byte_read_address <= {chosen, read_word[chosen][3:0], 2'd0};
+                byte_read_address <= {chosen, chosen_slot, 2'd0};
             end else if (byte_read_enable) begin
                 next_byte <= next_byte + 2'd1;
                 byte_read_enable <= next_byte != 2'd0;
@@ -122,10 +129,30 @@ module rch_byte_out (
         read_byte <= byte_read_data;
     end
 
+    // Block start flag
+    // It is looked up in the cycle after the start, from the registered track and slot, to keep
+    // the wide flag mux off the choice path. The flag of an unread word cannot change, because
+    // the sync control opens no word in a full track area.
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            read_first <= 1'b0;
+        else if (byte_read_enable && next_byte == 2'd1)
+            read_first <= block_first[{read_track, read_slot}];
+    end
+
     // Word assembly
+    // The byte lanes are selected with constant ranges. An indexed part-select with a variable
+    // base turns into a shift with a negative offset in the Yosys netlist, and Verilator zeroes
+    // such a select instead of returning the bits that are in range.
     always_ff @(posedge clk) begin
-        if (data_valid && data_byte != 2'd3)
-            assembled[8*data_byte +: 8] <= read_byte;
+        if (data_valid) begin
+            case (data_byte)
+                2'd0: assembled[7:0] <= read_byte;
+                2'd1: assembled[15:8] <= read_byte;
+                2'd2: assembled[23:16] <= read_byte;
+                default: ;
+            endcase
+        end
     end
 
     assign queue_push = data_valid && data_byte == 2'd3;

@@ -1,7 +1,9 @@
 // Symbol-rate FIR equalizer with EQ_TAPS taps per track. Each track keeps its last EQ_TAPS-1
 // gain outputs in a ring of 16 delay lines that advances with the slot rotation, so the
-// track at the input always finds its own line at the front. The multiplies take stages 1
-// and 2, and stage 3 adds, rounds and saturates.
+// track at the input always finds its own line at the front. Each coefficient is split into a
+// signed high part (bits 9:5) and an unsigned low part (bits 4:0). Stage 1 forms the partial
+// products, stage 2 sums each part over the taps, and stage 3 joins the two sums, rounds and
+// saturates.
 module rch_equalizer #(
     parameter int EQ_TAPS = 6
 ) (
@@ -47,13 +49,12 @@ module rch_equalizer #(
         end
     end
 
-    // Stage 1: products
-    // Each 10x10 multiply is written as two 10x5 ones by coefficient bits, which maps to a
-    // shorter carry chain at the slow corner than a single product.
+    // Stage 1: partial products
     logic               stage1_valid;
     logic [3:0]         stage1_track;
     logic signed [9:0]  sample [EQ_TAPS];
-    logic signed [19:0] product [EQ_TAPS];
+    logic signed [14:0] product_high [EQ_TAPS];
+    logic signed [14:0] product_low [EQ_TAPS];
 
     always_comb begin
         sample[0] = gn_y;
@@ -72,24 +73,28 @@ module rch_equalizer #(
     always_ff @(posedge clk) begin
         stage1_track <= gn_track;
         for (int i = 0; i < EQ_TAPS; i++) begin
-            product[i] <= (20'(sample[i] * $signed(tap[i][9:5])) <<< 5)
-                          + 20'(sample[i] * $signed({1'b0, tap[i][4:0]}));
+            product_high[i] <= 15'(sample[i] * $signed(tap[i][9:5]));
+            product_low[i] <= 15'(sample[i] * $signed({1'b0, tap[i][4:0]}));
         end
     end
 
     assign eq_pre_valid = stage1_valid;
     assign eq_pre_track = stage1_track;
 
-    // Stage 2: sum and round
+    // Stage 2: sums over the taps
     logic               stage2_valid;
     logic [3:0]         stage2_track;
-    logic signed [22:0] sum;
-    logic signed [14:0] rounded;
+    logic signed [17:0] sum_high;
+    logic signed [17:0] sum_low;
+    logic signed [17:0] add_high;
+    logic signed [17:0] add_low;
 
     always_comb begin
-        sum = 23'sd128;
+        add_high = 18'sd0;
+        add_low = 18'sd0;
         for (int i = 0; i < EQ_TAPS; i++) begin
-            sum = sum + 23'(product[i]);
+            add_high = add_high + 18'(product_high[i]);
+            add_low = add_low + 18'(product_low[i]);
         end
     end
 
@@ -102,10 +107,17 @@ module rch_equalizer #(
 
     always_ff @(posedge clk) begin
         stage2_track <= stage1_track;
-        rounded <= 15'(sum >>> 8);
+        sum_high <= add_high;
+        sum_low <= add_low;
     end
 
-    // Stage 3: saturate
+    // Stage 3: join, round and saturate
+    logic signed [22:0] total;
+    logic signed [14:0] rounded;
+
+    assign total = (23'(sum_high) <<< 5) + 23'(sum_low) + 23'sd128;
+    assign rounded = 15'(total >>> 8);
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             eq_valid <= 1'b0;

@@ -3,7 +3,7 @@
 // Every track's latest frequency integrator is kept here. A 32-cycle scan adds up weight times
 // frequency over the tracks that are enabled and in SEARCH or DATA, one track a cycle, and at the
 // end of each scan the sum, rounded half up and shifted right by the COMBINE weight shift W, becomes
-// the global estimate. The estimate then holds for the next 32 cycles.
+// the global estimate two cycles later. The estimate then holds for the next 32 cycles.
 module rch_freq_combine (
     input  wire         clk,
     input  wire         rst_n,
@@ -26,13 +26,16 @@ module rch_freq_combine (
     logic        pick_last;
     logic signed [15:0] pick_nu;
     logic [3:0]         pick_weight;
+    logic [3:0]         pick_shift;
+    logic signed [19:0] product;
+    logic               product_last;
     logic signed [24:0] sum;
     logic [3:0]         scan_shift;
+    logic signed [24:0] total;
+    logic [3:0]         total_shift;
 
-    wire signed [19:0] product;
-    wire signed [24:0] total;
-    wire signed [24:0] scaled;
     wire        [15:0] half;
+    wire signed [24:0] scaled;
     wire        too_high;
     wire        too_low;
 
@@ -64,44 +67,68 @@ module rch_freq_combine (
             pick_last <= 1'b0;
             pick_nu <= 16'd0;
             pick_weight <= 4'd0;
+            pick_shift <= 4'd0;
         end else begin
             index <= index + 5'd1;
             pick_active <= track_active[index];
             pick_last <= index == 5'd31;
             pick_nu <= nu[index];
             pick_weight <= weights[4*index +: 4];
+            pick_shift <= combine_shift;
+        end
+    end
+
+    // weighted term
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            product <= 20'sd0;
+            product_last <= 1'b0;
+        end else begin
+            product <= pick_active ? pick_nu * signed'({1'b0, pick_weight}) : 20'sd0;
+            product_last <= pick_last;
         end
     end
 
     // weighted sum
     // The sum starts each scan at 2^(W-1), or 0 for W = 0, so the final shift rounds half up. W is
-    // kept from the scan start, so that a COMBINE write during a scan cannot pair one W's rounding
-    // term with another W's shift.
-    assign half = 16'((17'd1 << combine_shift) >> 1);
-    assign product = pick_active ? pick_nu * signed'({1'b0, pick_weight}) : 20'sd0;
-    assign total = sum + 25'(product);
-    assign scaled = total >>> scan_shift;
-    assign too_high = ~scaled[24] & (scaled[23:15] != 9'h000);
-    assign too_low = scaled[24] & (scaled[23:15] != 9'h1ff);
+    // taken in the cycle of the scan's first pick and kept for the scan, so that a COMBINE write
+    // during a scan cannot pair one W's rounding term with another W's shift.
+    assign half = 16'((17'd1 << pick_shift) >> 1);
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             sum <= 25'd0;
             scan_shift <= 4'd0;
+            total <= 25'd0;
+            total_shift <= 4'd0;
+        end else begin
+            if (product_last) begin
+                sum <= 25'(half);
+                scan_shift <= pick_shift;
+                total <= sum + 25'(product);
+                total_shift <= scan_shift;
+            end else begin
+                sum <= sum + 25'(product);
+            end
+        end
+    end
+
+    // scale and saturate
+    // The total holds for a whole scan, so the estimate is simply recomputed from it every cycle.
+    assign scaled = total >>> total_shift;
+    assign too_high = ~scaled[24] & (scaled[23:15] != 9'h000);
+    assign too_low = scaled[24] & (scaled[23:15] != 9'h1ff);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
             global_freq <= 16'd0;
         end else begin
-            if (pick_last) begin
-                sum <= 25'(half);
-                scan_shift <= combine_shift;
-                if (too_high) begin
-                    global_freq <= 16'h7fff;
-                end else if (too_low) begin
-                    global_freq <= 16'h8000;
-                end else begin
-                    global_freq <= scaled[15:0];
-                end
+            if (too_high) begin
+                global_freq <= 16'h7fff;
+            end else if (too_low) begin
+                global_freq <= 16'h8000;
             end else begin
-                sum <= total;
+                global_freq <= scaled[15:0];
             end
         end
     end

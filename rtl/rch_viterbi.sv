@@ -1,8 +1,9 @@
 // 8-state noise-predictive Viterbi detector (PR4 target with a first-order predictor), one symbol of
 // one track per valid slot. We whiten the sample (W2 = 2z - p*2z'), form the nine distinct branch
-// metrics from W2 and p*W2, and run one add-compare-select on the track's 12-bit modulo path metrics
-// and 16-bit register-exchange survivors. Track contexts sit in 16-deep rings that move with the slot
-// rotation, and the best path of each track is kept there as the early-decision vector.
+// metrics from W2 and p*W2, and run the add-compare-select on the track's 12-bit modulo path metrics
+// and 16-bit register-exchange survivors over two stages, adds first and compares second. Track
+// contexts sit in rings that move with the slot rotation, and the best path of each track is kept
+// there as the early-decision vector.
 module rch_viterbi (
     input  logic        clk,
     input  logic        rst_n,
@@ -23,9 +24,9 @@ module rch_viterbi (
     output logic        vb_weak
 );
 
-    // Symbols leave 8 cycles after they enter. The engine reads this figure, the unit does not.
+    // Symbols leave 9 cycles after they enter. The engine reads this figure, the unit does not.
     /* verilator lint_off UNUSEDPARAM */
-    localparam int LATENCY = 8;
+    localparam int LATENCY = 9;
     /* verilator lint_on UNUSEDPARAM */
 
     // a < b for path metrics that wrap at 2^12
@@ -41,9 +42,12 @@ module rch_viterbi (
 
     // Ring lengths
     // The slot track advances by one every cycle, so a context written back d cycles after it is
-    // read needs 16 - d ring registers. The best path is read in stage 0 and written at the end of
-    // stage 7.
-    localparam int BEST_STAGE = 7;
+    // read needs 16 - d ring registers. The path metrics are read in stage 5 and the survivors in
+    // stage 6, and both are written at the end of stage 6. The best path is read in stage 0 and
+    // written at the end of stage 8.
+    localparam int METRIC_LENGTH = 15;
+    localparam int SURVIVOR_LENGTH = 16;
+    localparam int BEST_STAGE = 8;
     localparam int BEST_LENGTH = 16 - BEST_STAGE;
 
     logic signed [7:0]   p;
@@ -201,6 +205,7 @@ module rch_viterbi (
     // Only bits 19:8 of the sum reach the 12-bit path metrics, so the sum is formed modulo 2^20.
     logic         s5_valid;
     logic [3:0]   s5_track;
+    logic         s5_fresh;
     logic         s5_weak;
     logic [107:0] s5_branch;
 
@@ -252,72 +257,49 @@ module rch_viterbi (
 
     always_ff @(posedge clk) begin
         s5_track <= s4_track;
+        s5_fresh <= s4_fresh;
         s5_weak <= s4_weak;
         s5_branch <= branch;
     end
 
-    // Stage 5: add-compare-select
+    // Stage 5: candidate metrics
     // State s = {a(k-1), a(k-2), a(k-3)}. Next state n = {a(k), a(k-1), a(k-2)} has the predecessors
     // {n[1:0], a(k-3)}, u = a(k) - a(k-2) and v = a(k-1) - a(k-3).
-    logic [95:0]  path_metric [16];
-    logic [127:0] survivor [16];
+    // An empty slot registers the old metric of n as both candidates, so the select of stage 6
+    // writes it back unchanged.
+    logic [95:0]  path_metric [METRIC_LENGTH];
+    logic [127:0] survivor [SURVIVOR_LENGTH];
 
     logic         s6_valid;
     logic [3:0]   s6_track;
     logic         s6_weak;
-    logic [95:0]  s6_metric;
-    logic [127:0] s6_survivor;
+    logic [191:0] s6_candidate;
 
     logic [95:0]  old_metric;
-    logic [127:0] old_survivor;
-    logic [95:0]  new_metric;
-    logic [127:0] new_survivor;
+    logic [191:0] candidate;
 
-    assign old_metric = path_metric[15];
-    assign old_survivor = survivor[15];
+    assign old_metric = path_metric[METRIC_LENGTH-1];
 
     always_comb begin
         for (int n = 0; n < 8; n++) begin
-            int          state0;
-            int          state1;
-            int          u;
-            int          v;
-            logic [11:0] candidate0;
-            logic [11:0] candidate1;
+            int state0;
+            int state1;
+            int u;
+            int v;
 
             state0 = 2 * (n % 4);
             state1 = state0 + 1;
             u = 1 + n / 4 - n % 2;
             v = 1 + (n / 2) % 2;
-            candidate0 = old_metric[12*state0 +: 12] + s5_branch[12*(3*u+v) +: 12];
-            candidate1 = old_metric[12*state1 +: 12] + s5_branch[12*(3*u+v-1) +: 12];
-
-            if (metric_less(candidate1, candidate0)) begin
-                new_metric[12*n +: 12] = candidate1;
-                new_survivor[16*n +: 16] = {old_survivor[16*state1 +: 15], 1'b1};
+            if (s5_valid) begin
+                candidate[24*n +: 12] = old_metric[12*state0 +: 12] + s5_branch[12*(3*u+v) +: 12];
+                candidate[24*n+12 +: 12] = old_metric[12*state1 +: 12] + s5_branch[12*(3*u+v-1) +: 12];
             end else begin
-                new_metric[12*n +: 12] = candidate0;
-                new_survivor[16*n +: 16] = {old_survivor[16*state0 +: 15], 1'b0};
+                candidate[24*n +: 12] = old_metric[12*n +: 12];
+                candidate[24*n+12 +: 12] = old_metric[12*n +: 12];
             end
         end
     end
-
-    // Path context ring
-    // The first ring register is also the stage 6 pipeline register. A fresh track's context is
-    // cleared one register ahead of the ACS, which keeps the clear off the ACS path.
-    always_ff @(posedge clk) begin
-        path_metric[0] <= s5_valid ? new_metric : old_metric;
-        survivor[0] <= s5_valid ? new_survivor : old_survivor;
-        for (int i = 1; i < 15; i++) begin
-            path_metric[i] <= path_metric[i-1];
-            survivor[i] <= survivor[i-1];
-        end
-        path_metric[15] <= s4_fresh ? 96'd0 : path_metric[14];
-        survivor[15] <= s4_fresh ? 128'd0 : survivor[14];
-    end
-
-    assign s6_metric = path_metric[0];
-    assign s6_survivor = survivor[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -329,17 +311,80 @@ module rch_viterbi (
     always_ff @(posedge clk) begin
         s6_track <= s5_track;
         s6_weak <= s5_weak;
+        s6_candidate <= candidate;
     end
 
-    // Stage 6: best state, first two levels
+    // Stage 6: compare and select
+    logic         s7_valid;
+    logic [3:0]   s7_track;
+    logic         s7_weak;
+    logic [95:0]  s7_metric;
+    logic [127:0] s7_survivor;
+
+    logic [127:0] old_survivor;
+    logic [95:0]  new_metric;
+    logic [127:0] new_survivor;
+
+    assign old_survivor = survivor[SURVIVOR_LENGTH-1];
+
+    always_comb begin
+        for (int n = 0; n < 8; n++) begin
+            int state0;
+            int state1;
+
+            state0 = 2 * (n % 4);
+            state1 = state0 + 1;
+            if (metric_less(s6_candidate[24*n+12 +: 12], s6_candidate[24*n +: 12])) begin
+                new_metric[12*n +: 12] = s6_candidate[24*n+12 +: 12];
+                new_survivor[16*n +: 16] = {old_survivor[16*state1 +: 15], 1'b1};
+            end else begin
+                new_metric[12*n +: 12] = s6_candidate[24*n +: 12];
+                new_survivor[16*n +: 16] = {old_survivor[16*state0 +: 15], 1'b0};
+            end
+        end
+    end
+
+    // Path context rings
+    // The first register of each ring is also the stage 7 pipeline register. A fresh track's
+    // context is cleared one register ahead of its read, which keeps the clear off the ACS path.
+    always_ff @(posedge clk) begin
+        path_metric[0] <= new_metric;
+        for (int i = 1; i < METRIC_LENGTH - 1; i++)
+            path_metric[i] <= path_metric[i-1];
+        path_metric[METRIC_LENGTH-1] <= s4_fresh ? 96'd0 : path_metric[METRIC_LENGTH-2];
+    end
+
+    always_ff @(posedge clk) begin
+        survivor[0] <= s6_valid ? new_survivor : old_survivor;
+        for (int i = 1; i < SURVIVOR_LENGTH - 1; i++)
+            survivor[i] <= survivor[i-1];
+        survivor[SURVIVOR_LENGTH-1] <= s5_fresh ? 128'd0 : survivor[SURVIVOR_LENGTH-2];
+    end
+
+    assign s7_metric = path_metric[0];
+    assign s7_survivor = survivor[0];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            s7_valid <= 1'b0;
+        else
+            s7_valid <= s6_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        s7_track <= s6_track;
+        s7_weak <= s6_weak;
+    end
+
+    // Stage 7: best state, first two levels
     // Ties go to the lower state index at every level, so the tree picks the lowest index among
     // equal minima.
-    logic        s7_valid;
-    logic [3:0]  s7_track;
-    logic        s7_weak;
-    logic [23:0] s7_metric;
-    logic [5:0]  s7_state;
-    logic [31:0] s7_survivor;
+    logic        s8_valid;
+    logic [3:0]  s8_track;
+    logic        s8_weak;
+    logic [23:0] s8_metric;
+    logic [5:0]  s8_state;
+    logic [31:0] s8_survivor;
 
     logic [47:0] pair_metric;
     logic [11:0] pair_state;
@@ -350,14 +395,14 @@ module rch_viterbi (
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            if (metric_less(s6_metric[24*i+12 +: 12], s6_metric[24*i +: 12])) begin
-                pair_metric[12*i +: 12] = s6_metric[24*i+12 +: 12];
+            if (metric_less(s7_metric[24*i+12 +: 12], s7_metric[24*i +: 12])) begin
+                pair_metric[12*i +: 12] = s7_metric[24*i+12 +: 12];
                 pair_state[3*i +: 3] = 3'(2*i+1);
-                pair_survivor[16*i +: 16] = s6_survivor[32*i+16 +: 16];
+                pair_survivor[16*i +: 16] = s7_survivor[32*i+16 +: 16];
             end else begin
-                pair_metric[12*i +: 12] = s6_metric[24*i +: 12];
+                pair_metric[12*i +: 12] = s7_metric[24*i +: 12];
                 pair_state[3*i +: 3] = 3'(2*i);
-                pair_survivor[16*i +: 16] = s6_survivor[32*i +: 16];
+                pair_survivor[16*i +: 16] = s7_survivor[32*i +: 16];
             end
         end
 
@@ -376,33 +421,33 @@ module rch_viterbi (
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
-            s7_valid <= 1'b0;
+            s8_valid <= 1'b0;
         else
-            s7_valid <= s6_valid;
+            s8_valid <= s7_valid;
     end
 
     always_ff @(posedge clk) begin
-        s7_track <= s6_track;
-        s7_weak <= s6_weak;
-        s7_metric <= quad_metric;
-        s7_state <= quad_state;
-        s7_survivor <= quad_survivor;
+        s8_track <= s7_track;
+        s8_weak <= s7_weak;
+        s8_metric <= quad_metric;
+        s8_state <= quad_state;
+        s8_survivor <= quad_survivor;
     end
 
-    // Stage 7: best state, best path, output bit
+    // Stage 8: best state, best path, output bit
     logic        final_less;
     logic [2:0]  best_state;
     logic [15:0] best_survivor;
     logic [18:0] new_best_path;
 
-    assign final_less = metric_less(s7_metric[23:12], s7_metric[11:0]);
-    assign best_state = final_less ? s7_state[5:3] : s7_state[2:0];
-    assign best_survivor = final_less ? s7_survivor[31:16] : s7_survivor[15:0];
+    assign final_less = metric_less(s8_metric[23:12], s8_metric[11:0]);
+    assign best_state = final_less ? s8_state[5:3] : s8_state[2:0];
+    assign best_survivor = final_less ? s8_survivor[31:16] : s8_survivor[15:0];
     assign new_best_path = {best_survivor, best_state[0], best_state[1], best_state[2]};
 
     // Best path ring
     // The vector is rewritten in every slot, valid or not. An empty slot carries the unchanged
-    // context through stages 6 and 7, so the selection above gives back the stored vector.
+    // context through stages 6 to 8, so the selection above gives back the stored vector.
     always_ff @(posedge clk) begin
         best_path[0] <= new_best_path;
         for (int i = 1; i < BEST_LENGTH; i++)
@@ -416,10 +461,10 @@ module rch_viterbi (
             vb_bit <= 1'b0;
             vb_weak <= 1'b0;
         end else begin
-            vb_valid <= s7_valid;
-            vb_track <= s7_track;
+            vb_valid <= s8_valid;
+            vb_track <= s8_track;
             vb_bit <= new_best_path[18];
-            vb_weak <= s7_weak;
+            vb_weak <= s8_weak;
         end
     end
 

@@ -1038,7 +1038,8 @@ module walvis_rch_tb;
     endtask
 
     // Register access rules
-    int eq_taps = 6;
+    // EQ_TAPS of the specification; the registers run reads it back
+    int eq_taps = 4;
 
     function automatic logic [31:0] reset_value(input logic [11:0] address);
         if (address < 12'h100) begin
@@ -1218,8 +1219,8 @@ module walvis_rch_tb;
             end
         end
         $display("equalizer taps read back: %0d", eq_taps);
-        if (eq_taps < 4 || eq_taps > 8) begin
-            fail($sformatf("%0d equalizer taps, 4 to 8 expected", eq_taps));
+        if (eq_taps != 4) begin
+            fail($sformatf("%0d equalizer taps, 4 expected", eq_taps));
         end
 
         // distinct values everywhere, then read back

@@ -7,7 +7,7 @@ import random
 import shutil
 
 MASK12 = 0xFFF
-LATENCY = 8
+LATENCY = 9
 DECISION_DELAY = 18
 
 
