@@ -59,3 +59,7 @@ foreach inst [$block getInsts] {
 }
 
 utl::report "Scan replacement: $replaced flops replaced, $kept clock-mux and synchronizer flops kept plain."
+
+# scan enable tree
+source [file join [file dirname [info script]] fanout_tree.tcl]
+build_fanout_tree $block $scan_enable sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 32
