@@ -56,7 +56,9 @@ First review
    * - DR-05
      - A centred mid-south gap left only 84 um for about 140 um of pins, the muxes and the trunk.
      - high
-     - South row ordered sample buffer, gap of 780 to 900 um, loop history, byte buffer. North row at the same x.
+     - South row ordered sample buffer, gap of at least 780 um holding the die's centre line, loop history, byte
+       buffer. North row at the same x. The gap is wider than the plan's 780 to 900 um because the outline follows the
+       measured netlist.
      - Global route of the placed design without overflow in the gap, and the floorplan check of pin sides.
      - open
    * - DR-06
@@ -99,7 +101,8 @@ First review
    * - DR-11
      - The SRAM half-cycle read left about 3.8 ns for the wire, and the gain stage needs two cycles.
      - medium
-     - Window cut in cycle 2, gain in cycles 5 and 6, one spare cycle.
+     - Window cut in cycle 2, gain in cycles 5 and 6. As built, the step return uses the last cycle, so no cycle is
+       spare, and every loop stage is sized for one wide add.
      - Placed timing at ss of the loop path and the SRAM read paths.
      - open
    * - DR-12

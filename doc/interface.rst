@@ -321,7 +321,7 @@ Global registers
      - 0
      - [15:0] global frequency estimate G, signed, 2^-16 sample per symbol
 
-STATUS[2:1] are 1 out of reset because the engine clocks run for 32 cycles after reset before they stop. With no track
+STATUS[2:1] read 1 for the first 32 cycles after reset, while the engines clear their track contexts, and with no track
 enabled they read 0 from then on. An engine's bit is 1 while any of its tracks is enabled and for 32 cycles after the
 last is disabled. STATUS[0] follows the rate mux through a two-stage synchronizer.
 
@@ -349,9 +349,9 @@ register.
      - LOOP
      - RW
      - 0x00047293
-     - [3:0] ka, proportional shift in tracking (3). [7:4] kb, integral shift in tracking (9). [11:8] ka_acq (2) and
-       [15:12] kb_acq (7), the same in ACQUIRE. [19:16] N, loop delay 1 to 15 (4). [23:20] D, early-decision depth,
-       0 for the slicer or 1 to 8 (0).
+     - [3:0] ka, proportional shift (3). [7:4] kb, integral shift (9). [11:8] ka_acq (2) and [15:12] kb_acq (7),
+       used instead during the first ACQUIRE after the track is enabled. [19:16] N, loop delay 1 to 15 (4).
+       [23:20] D, early-decision depth, 0 for the slicer or 1 to 8 (0).
    * - 0x08
      - GAIN
      - RW
@@ -371,12 +371,13 @@ register.
      - ACQ
      - RW
      - 0x01000080
-     - [9:0] acquisition length in symbols (128). [25:16] search window in symbols (256).
+     - [9:0] acquisition length in symbols (128). [25:16] search window in symbols (256). A value of 0 acts as 1.
    * - 0x18
      - BLOCK
      - RW
      - 0x00402010
-     - [9:0] block length in words, 0 for 1024 (16). [15:12] weak level L, a symbol with \|z\| < 8 L is weak (2).
+     - [9:0] block length in words, 1 to 1023 (16), and 0 sends no words. [15:12] weak level L, a symbol with
+       \|z\| < 8 L is weak (2).
        [23:16] dropout length in symbols, 0 turns dropout detection off (64).
    * - 0x1C
      - SYMBOLS
@@ -446,9 +447,46 @@ of a track can be written and read back whether or not the track is enabled.
      - [15:0] bytes written to the track's byte buffer, wraps
 
 Tap 0 weighs the newest sample, so EQ0 = 0x00000100 passes the signal through unchanged. Taps at or above the
-``EQ_TAPS`` of the build (6 as planned) read 0 and ignore writes. BYTES counts every byte written, including those of a
+``EQ_TAPS`` of the build (4) read 0 and ignore writes. BYTES counts every byte written, including those of a
 word later discarded by a loss of sync, and not those of dropped words. The lost count, BYTES and FREQ keep their
 values while a track is disabled and are cleared only by ``rst_n``.
+
+Recommended settings
+~~~~~~~~~~~~~~~~~~~~
+
+The reset values leave every equalizer tap at 0 and early decisions off, so software programs the engines and tracks
+before it enables tracks. The bench cases are generated with the settings below, with which the reference model locks
+and decodes every track of every case. Registers not listed keep their reset values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Register
+     - Value
+     - Differs from reset in
+   * - STEP
+     - 0x00014000
+     - nothing at 1.25 samples per symbol. STEP is round(65536 x samples per symbol), for example 0x00020000 at 2.0.
+   * - LOOP
+     - 0x00447293
+     - D = 4
+   * - GAIN
+     - 0x01600008
+     - initial gain 0x160 (1.375)
+   * - PREDICT
+     - 0x000000FA
+     - p = -6/128
+   * - ACQ
+     - 0x02580080
+     - search window of 600 symbols
+   * - EQ0 of every track
+     - 0x00000100
+     - tap 0 = 1.0, the other taps stay 0
+   * - COMBINE
+     - 0x00000051
+     - combining on with W = 5, when combining is used. With every WEIGHT at 1 and all 32 tracks in SEARCH or DATA,
+       G is then the mean of the track integrators.
 
 Interrupts
 ----------
@@ -487,15 +525,16 @@ Track start and stop
 Setting a bit of TRACK_ENABLE starts the track from clean state. Its sample ring is empty and the first beat after the
 enable goes to the ring's first word. The read position is 1.0 sample, so the first symbol is interpolated at sample 1
 of the first beat, with the gain at GAIN.initial, an empty equalizer delay line, zero phase and integrator, and zero
-path metrics. The sync state goes from OFF to ACQUIRE. The first slot of the track is empty because it fetches the
-first word, and each later slot is full as soon as its window has arrived.
+path metrics. The sync state goes from OFF to ACQUIRE. This first ACQUIRE locks onto the preamble with the
+acquisition shifts of LOOP, and a later ACQUIRE after a loss of sync keeps the tracking settings. The first slot of the
+track is empty because it fetches the first word, and each later slot is full as soon as its window has arrived.
 
 Clearing the bit stops the track at once. Its beats are dropped without a flag, its slots go out empty, its sync state
 becomes OFF and its unread words in the byte buffer are discarded. A word that is already being read out for the
-stream when the track is disabled is still sent, and so are words already in the output queues. A track must stay disabled
-for at least 32 clk_rc cycles before it is enabled again, so that its slots still in the pipeline have left. Register
-writes through the bridge can come as close as about 11 clk_rc cycles, so software waits, for example 1 us, which is
-enough at both rates.
+stream when the track is disabled is still sent, and so are words already in the output queues. A track must stay
+disabled for at least 32 clk_rc cycles before it is enabled again, so that its slots still in the pipeline have left
+and every unit has cleared its state. Register writes through the bridge can come as close as about 11 clk_rc cycles,
+so software waits, for example 1 us, which is enough at both rates.
 
 Configuration changes while tracks run
 --------------------------------------
@@ -519,7 +558,8 @@ write has been applied.
      - none
    * - COMBINE.on
      - next slot of every track
-     - none, the frequency term switches between the track's integrator and G
+     - none, the frequency term switches between the track's integrator and G, except in a track's first ACQUIRE,
+       which keeps its integrator
    * - STEP, LOOP ka, kb, ka_acq, kb_acq, D
      - next slot of every track of the engine
      - none
@@ -544,7 +584,8 @@ write has been applied.
      - none
    * - BLOCK length
      - compared with the word count of the block in progress
-     - write only while no track of the engine is in DATA, otherwise a block in progress can run to 1024 words
+     - write only while no track of the engine is in DATA, otherwise the block in progress ends at the new length, or
+       at its next byte if it is already past it
    * - BLOCK weak level, dropout length
      - next symbol
      - none

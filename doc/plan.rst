@@ -9,9 +9,10 @@ ones (legacy rate) and at 25 MHz for scan shift.
 
 Two engines do the work. Each serves 16 tracks in a fixed rotation, one track per cycle of the datapath clock clk_rc,
 so each track gets one symbol slot in 16 cycles. Engine 0 serves tracks 0 to 15 and engine 1 tracks 16 to 31. The
-context of a track (read position, gain, equalizer delay line, loop filter, path metrics, sync state) is kept in flops,
-and each engine has three SRAMs: a sample buffer, a loop history and a byte buffer. With two engines the block handles
-two symbols a cycle, which is 166.7 Msymbol/s at full rate or 5.21 Msymbol/s per track.
+context of a track (read position, gain, equalizer delay line, loop filter, path metrics, sync counters) is kept in
+flops, mostly in rings that turn with the rotation, and each engine has three SRAMs: a sample buffer, a loop history
+and a byte buffer. With two engines the block handles two symbols a cycle, which is 166.7 Msymbol/s at full rate or
+5.21 Msymbol/s per track.
 
 Follow one symbol through an engine. The sample read picks the four ADC samples around the track's read position, the
 interpolator computes the signal at the fractional position, and the gain stage and the equalizer shape it to the PR4
@@ -46,7 +47,7 @@ Units
    * - ``rch_sample_read``
      - engine, gated
      - Slot counter, read position, read decision (port 1), window cut and the slot-valid rule.
-     - 24-bit position, 32-bit kept word with 6-bit index
+     - 24-bit position, 32-bit kept word with 6-bit index and valid bit
    * - ``rch_interp``
      - engine, gated
      - 4-tap cubic Lagrange interpolator over 32 phases.
@@ -54,36 +55,38 @@ Units
    * - ``rch_gain``
      - engine, gated
      - Digital gain and its loop.
-     - 16-bit u2.14 gain, 10-bit output
+     - 16-bit u2.14 gain and a start flag
    * - ``rch_equalizer``
      - engine, gated
      - Symbol-rate FIR of ``EQ_TAPS`` taps with coefficients per track.
-     - ``EQ_TAPS`` - 1 past inputs of 10 bits, 10-bit Q2.8 taps
+     - ``EQ_TAPS`` - 1 past inputs of 10 bits
    * - ``rch_timing_loop``
      - engine, gated
      - Slicer, Mueller-Muller detector on early decisions, PI filter with loop-delay compensation, loop history
        ports.
      - 16-bit phase, 16-bit integrator, 20-bit running sum, 4-bit restart count, 16-bit start phase, 9 past samples
+       with a fill count, 4-bit history index
    * - ``rch_viterbi``
      - engine, gated
-     - 8-state NPML detector with register-exchange survivors.
+     - 8-state NPML detector with register-exchange survivors and a two-stage add-compare-select.
      - 8 x 12-bit path metrics, 8 x 16-bit survivors, 19-bit best path, 10-bit previous sample
    * - ``rch_sync_ctrl``
      - engine, gated (flags ungated)
      - Acquisition and sync state machine, byte assembly, byte buffer port 0.
-     - 2-bit state, 15-bit counter, 15-bit shift register, 8-bit weak run, 6-bit word pointer, 16 first-word bits,
-       8-bit lost count, 16-bit byte count
+     - 2-bit state, acquisition flag, 15-bit counter, 15-bit shift register, 8-bit weak run, drop flag, 6-bit word
+       pointer, 16 first-word bits, 8-bit lost count, 16-bit byte count
    * - ``rch_byte_out``
      - engine, ungated
      - Round robin over tracks with a complete word, reads its 4 bytes (port 1), 2-entry word queue.
-     - 6-bit read pointer
+     - 6-bit word read pointer
    * - ``rch_engine_regs``
      - engine, ungated
      - Engine and track registers, read-back merge, W1C clear pulses, SYMBOLS and WORDS counters.
      - taps, combining weight
    * - ``rch_freq_combine``
      - clk_rc
-     - Weighted sum of the 32 track frequencies into the global estimate.
+     - Weighted sum of the 32 track frequencies into the global estimate, in pick, multiply, accumulate and scale
+       stages.
      - 32 x 16-bit frequency, 25-bit sum, 16-bit estimate
    * - ``rch_fmt_port``
      - clk_rc
@@ -159,7 +162,10 @@ Numeric formats
      - signed, 2^-16 sample per symbol
    * - Timing error e, e'
      - 18
-     - signed, 2^-16 sample
+     - signed. After the loop shifts they are added to the phase in 2^-16 sample.
+   * - Delay correction c
+     - 13
+     - signed, in the units of e, at most 2048 in magnitude
    * - Running sum S
      - 20
      - signed, 2^-16 sample
@@ -174,7 +180,8 @@ The timing loop of a track must close within one rotation. The step computed fro
 k + 1, which starts 16 cycles after the read of symbol k. The table gives the built schedule, with cycles counted from
 the cycle in which the slot counter names track t. The units' ``LATENCY`` values are 3 (sample read, slot start to
 window), 2 (interpolator), 2 (gain), 3 (equalizer) and 5 (timing loop, equalized sample to step), so the step is
-registered at the end of cycle 14 and lands in the position at the end of cycle 15.
+registered at the end of cycle 14 and lands in the position at the end of cycle 15. The Viterbi detector has a latency
+of 9 and runs beside the timing loop.
 
 .. list-table::
    :header-rows: 1
@@ -201,34 +208,61 @@ registered at the end of cycle 14 and lands in the position at the end of cycle 
      - Gain read and two partial products, then sum, rounding and saturation.
    * - 7 to 9
      - ``rch_equalizer``
-     - Delay line and tap read, products, then sum, rounding and saturation.
+     - Products with taps selected a cycle earlier, sums over the taps, then rounding and saturation.
    * - 10
      - ``rch_timing_loop``, select
-     - Slicer or early decisions, weak flag, loop history read of entry k - N. The Viterbi detector takes the same
-       sample.
+     - Slicer, sign or early decisions, weak flag, loop history read of entry k - N. The Viterbi detector takes the
+       same sample and hands over the track's best path.
    * - 11
      - term
-     - Mueller-Muller terms, the track's loop state, frequency term and loop gains.
+     - Mueller-Muller terms, the track's loop state, frequency term and the choice of loop shifts.
    * - 12
      - correct
-     - History data registered, delay correction and running sum, history write of entry k, gain error out.
+     - History data registered, phase drift and running sum, history write of entry k, gain error out.
    * - 13
      - error
-     - e' = e + c.
+     - e' = e + c and the rounded loop shifts.
    * - 14
      - filter
-     - Proportional and integral paths, new phase and integrator, step.
+     - New phase and integrator, step.
    * - 15
      - ``rch_sample_read``
      - The registered step is added to t's position.
    * - 16
      -
      - Cycle 0 of t's next slot reads with the new position.
+   * - 10 to 14
+     - ``rch_viterbi``
+     - Previous sample and start flag, prediction product, whitened sample, predictor times whitened sample, branch
+       metrics.
+   * - 15, 16
+     - ``rch_viterbi``, ACS
+     - Candidate metrics (adds), then compare and select. Path metrics and survivors are written back at the end of
+       cycle 16.
+   * - 17, 18
+     - ``rch_viterbi``
+     - Best state over two stages, best path written back, decided bit out.
+   * - 18
+     - ``rch_sync_ctrl``
+     - The next track's registers are read and its mark distance and counter limits are compared.
+   * - 19
+     - ``rch_sync_ctrl``
+     - Slot of t: state, counters, byte assembly and buffer-full test.
+   * - 20
+     - ``rch_sync_ctrl``
+     - Byte write, restart, acquisition flag and events leave from flops. The byte buffer writes in cycle 21.
 
 Cycle 15 gives the wire between the timing loop and the sample read a cycle of its own, so there is no spare cycle in
 the rotation. The gain loop closes with room to spare. The gain error leaves in cycle 12, the new gain is written at
-the end of cycle 13 and the track's next gain read is in cycle 21. Off the loop, the Viterbi detector takes cycles 10 to 17,
-the sync control works in cycle 18 and the byte is written to the byte buffer from cycle 19.
+the end of cycle 13 and the track's next gain read is in cycle 21. The best path of symbol k is written at the end of
+cycle 18 and read as early decisions for symbol k + 1 in cycle 26.
+
+Sync control also closes a loop with the timing loop. A loss of sync at symbol k restarts the delay compensation from
+symbol k + 1 on, and the end of the first acquisition at symbol k switches the loop to tracking from symbol k + 1 on.
+The restart and the acquisition flag of symbol k are visible from cycle 20, and the select stage of symbol k + 1 comes
+no earlier than cycle 26, so the bound holds with 6 cycles to spare. It holds as long as the Viterbi latency is 15 or
+less. A restart is held as pending by track until the track's next valid slot takes it, so it is never missed when the
+next slot is empty.
 
 Every stage is one clk_rc cycle of 12 ns at full rate. At the slow corner, 0.36 ns of uncertainty and the flop's setup
 leave about 11 ns for logic and wire. The SRAM read stages are shorter because read data comes after the falling edge.
@@ -280,6 +314,66 @@ decision is:
 A slot therefore reads at most one word, for any step under 4 samples. At 1.0 to 2.0 samples per symbol the empty
 cases occur at a track's start and when the tape runs slower than the slots.
 
+Track contexts
+--------------
+
+Each unit on the gated clock keeps its track contexts in rings of flops that turn with the rotation. Every cycle each
+ring shifts by one place, so the stage that reads a context always finds its own track's entry at the head, and the
+stage that writes it back puts it where the track's entry will return to the head 16 cycles later. A context that is
+written back d cycles after it is read spends those cycles in pipeline registers, and its ring holds the other 16 - d
+entries. An empty slot writes back what it read. The rings need no read multiplexer or write decode. In the first
+form of the RTL the contexts were register files indexed by track, and those multiplexers and decodes took much of
+each unit's cells and set the worst paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Unit
+     - In rings
+     - Indexed by track
+   * - ``rch_sample_read``
+     - position, kept word with its index and valid bit
+     - oldest word still needed, for the intake
+   * - ``rch_gain``
+     - gain, start flag
+     -
+   * - ``rch_equalizer``
+     - delay line
+     - taps, in the engine registers
+   * - ``rch_timing_loop``
+     - past samples with fill count, history index, phase, integrator, running sum, restart count, start phase, start
+       flag
+     - pending restarts
+   * - ``rch_viterbi``
+     - previous sample, path metrics, survivors, best path, start flag
+     -
+   * - ``rch_sync_ctrl``
+     - counter, mark shift register, weak run, word-drop flag
+     - state, acquisition flag, word pointer, first-word bits, lost count, byte count, start flag
+   * - ``rch_intake``, ``rch_byte_out``, ``rch_freq_combine``, ``rch_engine_regs``
+     -
+     - all
+
+A context stays indexed when another unit, the registers or the byte output reads it by track at any time.
+
+The rings rely on three rules:
+
+- The rotation is strict. The slot counter advances in every cycle of the gated clock, valid or not, and each stage
+  sees a track one stage latency after the stage in front of it. The write-back places follow from the ``LATENCY``
+  values (for example the sample read adds the returning step one place before the head, and the gain update lands at
+  a place set by the gain, equalizer and timing-loop latencies), so a change of a unit's latency moves them. The
+  track fields on the stage buses are checked by the unit testbenches and not used by the rings.
+- A context is cleared, or marked to read as clear, each time its entry passes a fixed place in the ring while the track
+  is disabled. Every entry passes once in 16 cycles, so a track disabled for at least 16 cycles has every ring entry
+  cleared. The track then starts from clean state when it is enabled again.
+- A track stays disabled for at least 32 clk_rc cycles, as :doc:`interface` requires. That covers the 16 cycles of the
+  clear and lets the track's slots still in the pipeline leave first.
+
+The engine clock gate keeps the clock running long enough for the clear after the last disable and after reset (see
+Engine clock gates). Most ring flops have no reset. They are cleared in the first 32 cycles after reset, or masked by
+start flags that do have one.
+
 Signal processing
 -----------------
 
@@ -308,16 +402,18 @@ The taps of any phase add up to at most 160/128 in magnitude, so x fits 10 bits 
 Gain loop
 ~~~~~~~~~
 
-Each track has a gain g in u2.14, loaded with GAIN.initial << 6 while the track is disabled. The sample is scaled as
+Each track has a gain g in u2.14, loaded with GAIN.initial << 6 while the track is disabled and once more as it
+starts, so an initial gain written together with the enable is used. The sample is scaled as
 y = sat10((x g[15:6] + 128) >>> 8). The gain error comes from the equalized sample against the PR4 level of 64,
-err = :math:`|z| - 64` when :math:`|z| > 31` and 0 otherwise, and the update is g = clamp(g - ((err << 8) >>> kg), 0, 65535).
+err = :math:`|z| - 64` when :math:`|z| > 31` and 0 otherwise, and the update is
+g = clamp(g - rnd_kg(err << 8), 0, 65535), with the rounded shift defined under the timing loop.
 
 Equalizer
 ~~~~~~~~~
 
 z = sat10((sum over i of c_i y(k-i) + 128) >>> 8) for i = 0 to ``EQ_TAPS`` - 1, with the track's taps c_i. The
-delay line shifts on valid slots only and is cleared while the track is disabled. ``EQ_TAPS`` is 6 as planned and may be
-set from 4 to 8.
+delay line shifts on valid slots only and is cleared while the track is disabled. ``EQ_TAPS`` is 4 in this build,
+the value within the accepted 4 to 8 that comes nearest the size estimate (see Size).
 
 Timing loop
 ~~~~~~~~~~~
@@ -325,45 +421,71 @@ Timing loop
 The slicer decides d(z) = +1 for z > 31, -1 for z < -31 and 0 otherwise. While tracking, with a decision depth D of 1 to 8,
 the timing error is taken on early decisions of the Viterbi detector for symbol m = k - D. The detector's best path of
 the track gives the bits a(m) to a(m-3), the PR4 symbols are s(m) = a(m) - a(m-2) and s(m-1) = a(m-1) - a(m-3), and
-the samples z(m) and z(m-1) come from the track's 9-entry history of past z. While a track acquires, or with D = 0, the
-slicer is used instead, with z(m) = z(k) and s = d(z). The Mueller-Muller detector gives
+the samples z(m) and z(m-1) come from the track's 9-entry history of past z. With D = 0 the slicer is used instead,
+with z(m) = z(k), z(m-1) = z(k-1) and s = d(z). The Mueller-Muller detector gives
 
 .. math::
 
    e_k = 64\,\bigl(z_m\, s_{m-1} - z_{m-1}\, s_m\bigr)
 
-in units of 2^-16 sample. Its magnitude reaches 65,536, so e takes 18 bits.
+Its magnitude reaches 65,536, so e takes 18 bits. For a small timing offset of tau (in 2^-16 sample) the detector gives
+on average about K_d tau, with a detector gain K_d of about 1/15 at 1.25 samples per symbol.
+
+Acquisition mode covers only the first ACQUIRE after a track is enabled, and ends when that ACQUIRE passes to SEARCH.
+In this mode the loop decides on the sign of z (+1 for z >= 0, -1 otherwise, for z(k) and z(k-1)) whatever D is, uses
+the shifts ka_acq and kb_acq, and adds its own integrator even when combining is on. The preamble is the 1100 pattern,
+on which the three-level slicer has a stable false lock half a symbol off, where the samples look like valid PR4
+levels. The global estimate at that time leaves out every track that has not found sync and is near zero. An ACQUIRE
+after a loss of sync runs on random data, where sign decisions and the larger gains would throw the integrator far off,
+so it keeps the tracking decisions, the shifts ka and kb and the combined frequency.
 
 The loop filter is proportional plus integral. The loop history compensates the loop delay as described in
 "Compensation of PLL Loop Delay in Read Channels for Tape Storage Systems" (section II, the circuits of Figs. 2 and 3,
 per channel). "Impact of Loop Delay on the Performance of Gardner Timing Recovery" (section III) shows how the
 mean-square phase error of a feedback timing loop grows with the delay, which is why we close the loop within one
-rotation and compensate what the decision depth adds. For symbol k of a track, with loop delay N of 1 to 15 and the
-history entry of symbol k - N holding phi(k-N) and f(k-N):
+rotation and compensate what the decision depth adds.
+
+Every right shift in a loop rounds half up. We write
 
 .. math::
 
-   c_k &= \bigl[\phi_{k-N} - \phi_k + S_k\bigr] \bmod 2^{16}, \qquad S_k = \sum_{j=1}^{N} f_{k-j} \\
-   e'_k &= e_k + c_k \\
-   p_k &= e'_k \gg k_a, \qquad \nu_{k+1} = \mathrm{sat}_{16}\bigl(\nu_k + (e'_k \gg k_b)\bigr) \\
+   \mathrm{rnd}_k(x) = (x + 2^{k-1}) \gg k \quad (k \ge 1), \qquad \mathrm{rnd}_0(x) = x
+
+with an arithmetic shift. It is used for p, the integrator update, the gain update and the combiner's G. A truncating
+shift is biased by half an LSB towards minus infinity, and the integrator would balance that bias with a steady timing
+error.
+
+For symbol k of a track, with loop delay N of 1 to 15 and the history entry of symbol k - N holding phi(k-N) and
+f(k-N):
+
+.. math::
+
+   D_k &= \bigl[\phi_{k-N} - \phi_k + S_k\bigr] \bmod 2^{16}, \qquad S_k = \sum_{j=1}^{N} f_{k-j} \\
+   c_k &= \mathrm{rnd}_4(D_k), \qquad e'_k = e_k + c_k \\
+   p_k &= \mathrm{rnd}_{k_a}(e'_k), \qquad \nu_{k+1} = \mathrm{sat}_{16}\bigl(\nu_k + \mathrm{rnd}_{k_b}(e'_k)\bigr) \\
    \phi_{k+1} &= (\phi_k + f_k + p_k) \bmod 2^{16}, \qquad \mathrm{step}_k = \max(0,\ \mathrm{STEP} + f_k + p_k)
 
-c is read as a signed 16-bit number, and the shifts are arithmetic. The loop gains are ka and kb while tracking and
-ka_acq and kb_acq while acquiring. The frequency term f(k) is the track's integrator nu(k), or the global estimate G when
-cross-track combining is on. The history entry written for symbol k is the phase before the update and the frequency
-term actually added, {phi(k), f(k)}, and the running sum follows as S(k+1) = S(k) + f(k) - f(k-N).
+D is read as a signed 16-bit number, so c lies within plus or minus 2048 and e' stays within 18 bits without
+saturation. The loop shifts are ka and kb, or ka_acq and kb_acq in acquisition mode. The frequency term f(k) is the
+track's integrator nu(k) from before this symbol's update, or the global estimate G when cross-track combining is on
+and the track is not in acquisition mode. The history entry written for symbol k is the phase before the update and
+the frequency term actually added, {phi(k), f(k)}, and the running sum follows as S(k+1) = S(k) + f(k) - f(k-N).
 
-Since phi(k) - phi(k-N) is the sum of f + p over the last N symbols, the correction is
+Since phi(k) - phi(k-N) is the sum of f + p over the last N symbols,
 
 .. math::
 
-   c_k = -\sum_{j=1}^{N} p_{k-j} \pmod{2^{16}},
+   D_k = -\sum_{j=1}^{N} p_{k-j} \pmod{2^{16}},
 
-which is minus the sum of the proportional path's outputs over the last N symbols. That is alpha times the sum of the
-last N loop-filter inputs, subtracted, as in Fig. 3. The equality is exact in the RTL, because the running sum adds and later subtracts the same
-stored bits and the phase difference is taken modulo 2^16 (DR-06). The delay to compensate is set mostly by the
-decision depth. The loop-delay compensation paper reports (section IV) that a mismatch of a few symbols between the actual and the assumed
-delay does not affect the performance.
+which is minus the phase that the proportional path has moved over the last N symbols. Those moves have not yet
+reached the detector, and Fig. 3 subtracts them from the timing error as alpha times the sum of the last N
+loop-filter inputs. Fig. 3 counts the error in units of phase. Our e counts a phase move of tau as about K_d tau, so
+the same subtraction in the detector's units is K_d D(k), and 2^-4 is the power of two nearest K_d. Unscaled, the
+correction would cancel about 15 times more than the delayed error it stands for. The phase sum is exact in the RTL,
+because the running sum adds and later subtracts the same stored bits and the phase difference is taken modulo 2^16
+(DR-06). Only the conversion to the detector's units rounds. The delay to compensate is set mostly by the decision
+depth. The loop-delay compensation paper reports (section IV) that a mismatch of a few symbols between the actual and
+the assumed delay does not affect the performance.
 
 Cross-track frequency combining follows the frequency-combining scheme of section III (Fig. 6(b)), with the hybrid
 compensation of Fig. 8. The global estimate is used for the frequency term and each track keeps its own phase for the
@@ -372,27 +494,29 @@ cycle, forms
 
 .. math::
 
-   G = \mathrm{sat}_{16}\Bigl(\Bigl(\sum_{t\ \mathrm{active}} w_t\, \nu_t\Bigr) \gg W\Bigr)
+   G = \mathrm{sat}_{16}\Bigl(\mathrm{rnd}_W\Bigl(\sum_{t\ \mathrm{active}} w_t\, \nu_t\Bigr)\Bigr)
 
 in a 25-bit sum over the tracks that are enabled and in SEARCH or DATA, with the 4-bit weight w of each track and the
-shift W from COMBINE. G is held for the next 32 cycles and goes to both engines. Because the history stores the term
-actually added, the correction stays exact when G differs from the track's integrator.
+shift W from COMBINE. With weights of 1, W = 5 and all 32 tracks active, G is the mean of the integrators, and with
+fewer tracks active it is smaller by their share. The scan picks, multiplies, accumulates and scales in separate
+stages. G changes once every 32 cycles, four cycles after the scan has addressed track 31, and goes to both engines
+and the GLOBAL_FREQ register. W is taken with the first pick of a scan and kept for the whole scan. Because the history
+stores the term actually added, the correction stays exact when G differs from the track's integrator.
 
 Restart of the running sum
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After a restart the history holds entries that the running sum never added, so they must not be subtracted (R2-5). A
 restart sets the start phase to the current phase and clears S and the restart count n. Until n reaches N, the start
-phase and a zero frequency term stand in for the history entry, so c(k) is minus the proportional output since the
+phase and a zero frequency term stand in for the history entry, so D(k) is minus the proportional output since the
 restart. The count saturates at 15. A restart happens when:
 
 - a track starts, which also clears its phase and integrator,
-- a track returns to ACQUIRE after a loss of sync,
+- a track loses sync at symbol k, from symbol k + 1 on, with the phase after symbol k's update as the start phase,
 - a write to LOOP changes N, which restarts all tracks of that engine.
 
-Restart requests are held as pending per track and are taken at the track's next valid slot. The timing loop keeps a
-registered copy of N, and both the history address and the n < N test use that copy, so that a slot cannot mix an
-entry read with one N and a test made with the other.
+The timing loop keeps a registered copy of N, and both the history address and the n < N test use that copy, so that
+a slot cannot mix an entry read with one N and a test made with the other.
 
 Viterbi detector
 ~~~~~~~~~~~~~~~~
@@ -420,25 +544,53 @@ The add-compare-select compares modulo 2^12 (a < b when (a - b) mod 2^12 >= 2^11
 are register-exchange, 16 bits per state. The best state after the ACS is the minimum metric, and a tie picks the lower
 state index. The best path of each track is stored as a 19-bit vector with a(k) in bit 0, a(k-1) and a(k-2) in bits 1
 and 2 and the best survivor above. The timing loop reads it as its early decisions at the track's next symbol, and
-bit 18 is the decided bit that goes to the sync control. The detector has 8 stages, and a track's next symbol arrives
-16 cycles after its last, so the ACS needs no bypass. At a track's start the path metrics, survivors and previous sample
+bit 18 (a(k-18)) is the decided bit that goes to the sync control. The add-compare-select takes two stages, the adds
+and then the compare and select. A track's next symbol arrives 16 cycles after its last, long after both, so the
+metrics and survivors need no bypass. At a track's start the path metrics, survivors, best path and previous sample
 read as zero.
 
 Sync control and byte path
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each track walks OFF, ACQUIRE, SEARCH and DATA. ACQUIRE lasts ACQ.length symbols. In SEARCH each decided bit is
-shifted in and the last 16 bits are compared with SYNC.mark, and a match within SYNC.tolerance bit errors starts DATA
-with byte 0 at the next bit. SEARCH gives up after ACQ.search symbols. In DATA the bits are packed MSB first, and after
-BLOCK.length words the track returns to SEARCH for the next block's mark. A run of BLOCK.dropout weak symbols in SEARCH
-or DATA also counts as lost sync, where a symbol is weak when :math:`|z|` is below 8 times the BLOCK weak level. A loss of sync counts in the track's lost count, sets
-its sticky flag and sends the track back to ACQUIRE with a restart of the timing loop.
+Each track walks OFF, ACQUIRE, SEARCH and DATA. It is OFF while disabled and enters ACQUIRE on the enable. Every full
+slot of an enabled track brings one decided bit and the weak flag of its symbol, where a symbol is weak when
+:math:`|z|` is below 8 times the BLOCK weak level. A counter per track counts symbols in ACQUIRE and SEARCH, and in DATA
+it holds the bit's place in the block (bits 2:0 the bit, 4:3 the byte in the word, 14:5 the word). The rules for one
+symbol are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - State
+     - Symbol
+   * - ACQUIRE
+     - If counter + 1 >= ACQ.length, go to SEARCH with the counter at 0, otherwise count. The first ACQUIRE after the
+       enable ends acquisition mode here.
+   * - SEARCH
+     - In this order: a dropout is a loss. A match of the last 16 bits, this one included, with SYNC.mark within
+       SYNC.tolerance bit errors goes to DATA with the counter at 0, and byte 0 starts with the next bit. If counter + 1 >= ACQ.search, the
+       search is a loss. Otherwise count.
+   * - DATA
+     - A dropout is a loss. Otherwise the bit is shifted into the byte, MSB first, and every 8th bit writes the byte.
+       At a byte whose count in the block + 1 >= 4 x BLOCK.length, go to SEARCH with the counter at 0.
+   * - loss
+     - Go to ACQUIRE with the counter and weak run at 0, count the loss in the lost count (saturating at 255), set
+       the sticky flag and restart the timing loop's compensation.
+
+The mark window is a 16-bit shift register that takes the bit of every full slot in every state, so a mark can match
+in the first SEARCH symbol. Only a disable clears it. The weak run counts consecutive weak symbols in every state,
+saturates at 255 and is cleared by a symbol that is not weak and on entry to ACQUIRE. A dropout is a weak symbol in
+SEARCH or DATA that brings the run to BLOCK.dropout, and a BLOCK.dropout of 0 turns dropouts off. A dropout has
+priority over a mark match and over the byte, and its bit is discarded.
 
 The byte buffer is kept in whole words. Byte i of a word goes to byte address {track, word pointer, i}, and the word
 pointer that the byte output sees moves only when byte 3 is written. A word whose first byte finds the track's 16 words
 unread is dropped whole and sets the sticky byte overflow flag, and each word read out belongs to one block. Bytes of a
-word left incomplete by a loss of sync are not published. The first word of a block is marked per word slot, and the
-byte output passes the mark on as ``fmt_first``.
+word left incomplete by a loss of sync are not published, because the word pointer has not moved past them and the
+next block overwrites them.
+Each of a track's 16 word slots has a first-word bit, written when the word's first byte opens the slot, and the byte
+output passes it on as ``fmt_first``.
 
 ``rch_byte_out`` serves tracks that have a complete unread word in round robin. It reads the 4 bytes one per cycle,
 assembles the word with byte 0 in bits 7:0 and pushes it into a 2-entry queue, and it starts a word only when the queue
@@ -513,7 +665,8 @@ resets to the busy value, so no transfer starts or replays until the other side 
 The clk_rc side also drives a ready flag. ``rst_n`` clears it, and it is set once the clk_rc side has seen the request
 low. The flag crosses to aclk through a synchronizer of its own, which resets to 0. While the aclk side sees it low, a new
 access is refused and one in flight is ended, both with SLVERR and without a request being raised, so neither side
-waits for the other after a reset at either rate (R2-2). The visible rules are in :doc:`interface`.
+waits for the other after a reset at either rate (R2-2). The visible rules, the reset values and the recommended
+settings are in :doc:`interface`.
 
 The crossings carry levels only. Each level needs at least two destination cycles to pass, and the payload is stable
 for that time, so the payload paths are bounded by ``set_max_delay -ignore_clock_latency`` of 12.0 ns with no hold
@@ -639,8 +792,9 @@ copy drives the intake with the sample buffer's write port, the engine registers
 byte output and the byte buffer's read port, so configuration writes and queued words never wait on the gate (DR-02).
 
 The gate enable is a register. It is high while any track of the engine is enabled and falls 32 cycles after the last
-one is disabled, so that the pipeline drains first and each unit sees its tracks disabled for two rotations. Out of
-reset the drain count starts full, so the gate is open for the first 32 cycles.
+one is disabled, so that the pipeline drains first and each unit sees its tracks disabled for two rotations, which
+clears their ring entries. Out of reset the drain count starts full, so the gate is also open for the first 32 cycles
+and the rings are cleared before it first closes.
 
 Resets
 ------
@@ -742,18 +896,23 @@ Core size
      -
      - 1.357 mm2
 
-The cells are estimated at 0.50 to 0.65 mm2, of which about 16,000 scan flops at 26 um2 take 0.42 mm2. At 46%, the
-core is (1.357 + 0.50) / 0.46 = 4.04 mm2 to (1.357 + 0.65) / 0.46 = 4.36 mm2. With the 1.6:1 proportion that is a core of
-about 2542 x 1589 um to 2642 x 1651 um.
+The cells were planned at 0.50 to 0.65 mm2, of which about 16,000 scan flops at 26 um2 take 0.42 mm2. For a cell
+area A the core at 46% is (1.357 + A) / 0.46, so the planned range gives 4.04 to 4.36 mm2, a core of about
+2542 x 1589 um to 2642 x 1651 um at 1.6:1. The first synthesis has about twice the planned cell count (see Size), so
+the outline is expected to come out larger.
 
-The row must fit its macros, channels and gap. Its width is 45 + 683.1 + g + 479.78 + 60 + 455.3 + 45 um, which is
-1768.2 um plus the gap g. The core width above leaves a gap of 774 to 874 um. The gap was planned at 780 to 900 um, and
-the low end needs at least 0.51 mm2 of cells. Below that the gap is a few microns short, which still leaves it more than
-three times the width of the pin region. The outline is fixed at RTL freeze from the measured netlist, and the placed
-figures are measured in runs/.
+The row must fit its macros, channels and gap. Its width is 45 + 683.1 + g + 479.78 + 60 + 455.3 + 45 um, so the gap
+g is the core width W less 1768.2 um. The gap must be at least 780 um and hold the die's centre line (DR-05), which
+needs W of at least 2548 um and thus at least 0.51 mm2 of cells. The centre line lies W/2 from the core's west edge,
+and the gap runs from 728.1 um to W - 1040.1 um, so the centre line is inside the gap whenever W exceeds 2080 um. At
+the smallest gap it is 546 um from the sample buffer and 234 um from the loop history, and the 240 um pin region fits
+around it. Beyond these two rules the gap's width follows the outline, which follows the netlist.
+``flow/floorplan.tcl`` warns and ``scripts/check_floorplan.py`` fails when either rule is broken, and the placed
+outline is recorded with its run in runs/.
 
 Vertically, each row takes 45 um of edge channel, the tallest macro (446.46 um) and 45 um of channel toward the logic,
-536.5 um in all. Two rows leave 516 to 578 um of height between them for the logic, which also fills each row's gap. The
+536.5 um in all. Two rows leave the core height less 1073 um between them for the logic (516 to 578 um over the
+planned range), which also fills each row's gap. The
 die adds a margin of 12 sites (5.52 um) on the west and east and 2 rows (5.44 um) on the north and south for the pins.
 
 Pins
@@ -870,8 +1029,9 @@ on the routed design are measured in runs/.
 Size
 ----
 
-The planned total is about 40,000 cells, near the 37,000 placed instances of the requirement, with the equalizer the
-largest single lever (about 5,000 cells at 6 taps). The first synthesis counts the cells, and ``EQ_TAPS`` is then set to
-come nearest the size target within 4 to 8. The sign-off limit of 74,000 cells is a ceiling against runaway synthesis
-only, because timing-driven mapping on sky130hd can give 1.8 times the cells of a default mapping (DR-12). The placed
-instance count against 37,000 is measured in runs/.
+The requirement estimates 37,000 placed instances. ``EQ_TAPS`` is 4, the value within the accepted 4 to 8 that comes
+nearest that estimate. At 4 taps the flow's mapping (ABC's speed script without the kit's full-adder map) gives
+78,031 cells and the area-oriented mapping 117,657 (run 01). Those counts predate the pipelined add-compare-select and
+combiner and include no scan flops, taps or buffers. The sign-off limit of 74,000 cells is a ceiling against runaway
+synthesis only, because timing-driven mapping on sky130hd can give 1.8 times the cells of a default mapping (DR-12).
+The placed instance count against 37,000 is recorded in runs/ with the placement run.
