@@ -9,7 +9,7 @@ SIGNOFF_CORES ?= 8
 # The README's test command, also run by CI
 test: ci
 
-ci: bench units sim place check-floorplan early
+ci: bench mutants units sim gplace check-floorplan early
 
 # Function
 lint:
@@ -55,11 +55,11 @@ model-long:
 # Physical design through global route
 include flow/flow.mk
 
-early: place
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+early: gplace
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
-check-floorplan: place
-	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS)/3_place.odb flow/config.mk
+check-floorplan: gplace
+	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS) --config flow/config.mk
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

@@ -12,7 +12,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	SRAM_VIEWS=$(FLOW_VIEWS) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan place groute clean-synth clean-floorplan clean-place clean-groute
+.PHONY: synth floorplan gplace place groute clean-synth clean-floorplan clean-place clean-groute
 
 $(FLOW_VIEW_FILES) &: flow/views.sh
 	sh flow/views.sh $(FLOW_VIEWS)
@@ -22,6 +22,10 @@ synth: $(FLOW_VIEW_FILES)
 
 floorplan: synth
 	$(ORFS) floorplan
+
+# Through global placement and scan stitching, as CI runs it
+gplace: floorplan
+	$(ORFS) 3_3_place_gp
 
 place: floorplan
 	$(ORFS) place
