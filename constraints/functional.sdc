@@ -78,13 +78,18 @@ set_max_delay 12.0 -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
 # Scan ports
-# With scan_en low nothing samples scan_in, and scan_out only shows the last
-# flop of a chain. The kit's scan flops check SCD whatever SCE holds, so the
-# pins are timed against clk_rc with no outside delay. That leaves their
-# budgets to shift and still gives repair the hold margin at the chain ends,
-# on the tree below the scan mux that shift uses as well.
-set_input_delay {*}$rate_arrival 0.0 [get_ports scan_in*]
-set_output_delay {*}$rate_arrival 0.0 [get_ports scan_out*]
+# Outside shift the tester holds scan_in and ignores scan_out, and the
+# specification gives these pins no budget in full or legacy mode. The kit's
+# scan flops still time SCD whatever SCE holds, so the pins are bounded like
+# the other unclocked pins rather than left unconstrained.
+set_input_delay 0.0 -clock $rate_clock [get_ports scan_in*]
+set_output_delay 0.0 -clock $rate_clock [get_ports scan_out*]
+set_max_delay 12.0 -ignore_clock_latency -from [get_ports scan_in*]
+# no clock relation at the pin
+set_false_path -hold -from [get_ports scan_in*]
+set_max_delay 12.0 -ignore_clock_latency -to [get_ports scan_out*]
+# no clock relation at the pin
+set_false_path -hold -to [get_ports scan_out*]
 
 # Static scan controls, in the flow only
 if {$scan_controls_free} {

@@ -63,3 +63,24 @@ utl::report "Scan replacement: $replaced flops replaced, $kept clock-mux and syn
 # scan enable tree
 source [file join [file dirname [info script]] fanout_tree.tcl]
 build_fanout_tree $block $scan_enable sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 32
+
+# Other data nets of that size (the datapath reset, 6,900 loads) get one too.
+# Clock nets are left to the clock tree.
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "SIGNAL" || $net eq $scan_enable } {
+    continue
+  }
+  set loads 0
+  set clock_loads 0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      incr loads
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] in {CLK GATE} } {
+        incr clock_loads
+      }
+    }
+  }
+  if { $loads > 2000 && $clock_loads == 0 } {
+    build_fanout_tree $block $net sky130_fd_sc_hd__buf_4 sky130_fd_sc_hd__buf_8 32
+  }
+}
