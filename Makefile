@@ -24,6 +24,7 @@ units:
 	sh tests/unit/viterbi/run.sh
 	sh tests/unit/sync_ctrl/run.sh
 	sh tests/unit/top/run.sh
+	sh tests/unit/review_cases/run.sh
 	$(MAKE) -C tests/unit/sample_read
 
 bench:
