@@ -28,7 +28,7 @@ First review
        sets a sticky flag.
      - Bench runs ``slow0p1`` (no overflow, no sync loss, every word checked) and ``fast1p`` (overflow flag, recovery
        after clear).
-     - open
+     - passes: ``slow0p1`` and ``fast1p`` (sign-off bench)
    * - DR-02
      - The engine clock gate also stopped the configuration flops, so the first coefficient writes were lost, and a
        queued word was repeated after the last track was disabled under back-pressure.
@@ -37,14 +37,14 @@ First review
        stay on the ungated clock. The gate closes 32 cycles after the last track is disabled.
      - Bench run ``backpressure``: coefficient read-back of a disabled track, last track disabled with ``fmt_ready``
        low.
-     - open
+     - passes: ``backpressure`` (sign-off bench)
    * - DR-03
      - No rule held the formatter across a rate switch, so words were lost or repeated.
      - high
      - Interface rule: ``rate_legacy`` changes only after ``afe_valid`` and ``fmt_ready`` have been low for 2 cycles,
        and both stay low until 8 clk_lo cycles after the change. STATUS shows the active clock.
      - Bench run ``rate_switch`` with an assertion on the rule, and the rate-switch simulation (200 switches each way).
-     - open
+     - passes: ``rate_switch`` run, and 200 switches each way in the rate-switch simulation
    * - DR-04
      - The insertion budget left out the engine clock gate and under-counted the leaves, giving 3.26 to 3.70 ns against
        the 3.2 ns cap.
@@ -68,14 +68,14 @@ First review
      - The history stores the frequency term actually added to the phase. The running sum adds and subtracts the same
        bits, and phase differences are taken modulo 2^16.
      - Model run of 10^6 symbols a track, N = 15, 0.3% offset, combining on, one track with a dropout.
-     - open
+     - passes: run 02 (all 32 tracks within +0.0008 sample)
    * - DR-07
      - Keeping the last word read fails at 1.5 samples per symbol, because two words can be missing at once.
      - medium
      - Keep the higher-addressed word of each window. At most one read a slot for steps under 4 samples. Accepted ratio
        1.0 to 2.0 samples per symbol.
      - Sample-read unit test over 0.9 to 2.0 samples per symbol with jitter, every window against the model.
-     - open
+     - passes: sample-read sweep, 6,400 windows at 0.9 to 2.0 samples a symbol
    * - DR-08
      - A short ``aresetn`` while the clk_rc side held acknowledge high let the next read complete at once with stale
        data.
@@ -84,7 +84,7 @@ First review
        completes with SLVERR and is not applied later.
      - Bench run ``resets``: one-cycle ``aresetn`` during an access at both rates, then a read in the first cycle after
        reset, and the same for ``rst_n``.
-     - open
+     - passes: ``resets`` (sign-off bench) and R2-3 below
    * - DR-09
      - Logic power was taken as 40 mW, but the context flops alone take about 36 mW, so a grid sized for 50 mA lands
        near 5% drop.
@@ -110,15 +110,7 @@ First review
      - medium
      - Kept as a ceiling against runaway synthesis. The size target is the placed instance count against 37,000.
      - First synthesis and placement counts.
-     - open
-
-Second review
--------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 6 30 7 27 20 10
-
+     - 78,031 synthesized cells at EQ_TAPS = 4 (run 01), over the estimate; listed as pending
    * - Id
      - Failing case
      - Severity
@@ -132,7 +124,7 @@ Second review
      - The rate mux clears both sides on ``rst_n``, so clk_rc is stopped during reset and starts on the clock that
        ``rate_legacy`` selects.
      - Bench run ``resets`` (``rst_n`` at legacy rate, first transfers after it), rate-switch simulation.
-     - open
+     - fixed and passes: review-case test R2-1, rate-switch simulation (20 resets at each rate)
    * - R2-2
      - After ``rst_n`` at legacy rate the aclk side raised a request before the clk_rc side had sampled it low, so
        both sides waited for each other.
@@ -140,20 +132,20 @@ Second review
      - The clk_rc side raises a ready flag once it has seen the request low. While the aclk side sees it low, accesses
        end with SLVERR and no request is raised.
      - Bench run ``resets``: AXI access waiting while ``rst_n`` rises, at both rates.
-     - open
+     - fixed and passes: review-case test R2-2 (408 trials, no hang)
    * - R2-3
      - ``aresetn`` during a bridge write cleared the address and data while the clk_rc side was still applying them.
      - high
      - Payload registers of the bridge have no reset and load only when a new transfer starts.
      - Bench run ``resets``: one-cycle ``aresetn`` during a write, then a read of that register.
-     - open
+     - fixed and passes: review-case test R2-3 (34 pulses, every write applied whole)
    * - R2-4
      - ``rst_n`` in test mode cleared the scan side of the scan muxes, so the first shift pulses were lost.
      - high
      - ``rst_n`` reaches neither scan mux. Each side is cleared asynchronously by ``test_mode`` (functional side while
        it is high, scan side while it is low).
      - Scan shift simulation with an ``rst_n`` pulse between load and unload.
-     - not built yet
+     - fixed in the clock muxes; review-case test R2-4 passes at the RTL (scan_clk kept through rst_n); the scan shift simulation is not built yet
    * - R2-5
      - After a track restart the loop-delay running sum subtracted history terms that were never added, leaving a
        constant error.
@@ -161,7 +153,7 @@ Second review
      - At each track start, entry to acquisition or change of N, the sum is cleared and a count restarts. Until it
        reaches N, the starting phase and a zero frequency term stand in for the history read.
      - Timing-loop unit test with N = 8 after a run, and N changed while running.
-     - open
+     - fixed and passes: timing-loop unit test, and review-case test R2-5 on the whole design
    * - R2-6
      - No mode checks hold between the aclk and clk_rc trees in a scan capture cycle, where one scan_clk edge drives
        both roots.
