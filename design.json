@@ -75,7 +75,8 @@
       "tests/cases/slow0p1",
       "tests/cases/fast1p",
       "tests/cases/dropout",
-      "tests/cases/combine"
+      "tests/cases/combine",
+      "tests/cases/spread"
     ],
     "seconds": 8,
     "timescale": "1ns/1ps",
@@ -89,7 +90,9 @@
       "+test=slow0p1",
       "+test=fast1p",
       "+test=dropout",
-      "+test=combine"
+      "+test=combine",
+      "+test=spread",
+      "+test=flags"
     ]
   },
   "spec": "doc/plan.rst",

@@ -1,6 +1,6 @@
 # Reference model runs
 PYTHON ?= python3
-CASES = workload legacy slow0p1 fast1p dropout combine
+CASES = workload legacy slow0p1 fast1p dropout combine spread
 
 .PHONY: cases long-run
 

@@ -28,6 +28,8 @@ class Case:
     backlog_tracks: tuple = ()
     backlog_beats: int = 0
     backlog_pause: int = 0
+    amplitudes: tuple = (24.0,)
+    final_state: bool = False
 
 
 CASES = {
@@ -38,6 +40,7 @@ CASES = {
                    backlog_tracks=(0, 1, 2, 3, 16, 17, 18, 19), backlog_beats=48, backlog_pause=700),
     "dropout": Case("dropout", blocks=2, seed=15, dropouts={9: (330.0, 450.0, 0.0)}),
     "combine": Case("combine", speed=0.002, combine=True, seed=16),
+    "spread": Case("spread", speed=-0.0005, noise=4.0, seed=17, amplitudes=(17.0, 24.0, 33.0), final_state=True),
 }
 
 
@@ -65,8 +68,9 @@ def build(case):
         count = int(len(bits) * samples_per_symbol) // 4 * 4
         dropouts = [case.dropouts[track]] if track in case.dropouts else []
         phase = rng.uniform(0.0, samples_per_symbol)
-        streams.append(readback(bits, samples_per_symbol, count, phase=phase, noise=case.noise, rng=rng,
-                                dropouts=dropouts))
+        amplitude = case.amplitudes[track % len(case.amplitudes)]
+        streams.append(readback(bits, samples_per_symbol, count, phase=phase, amplitude=amplitude, noise=case.noise,
+                                rng=rng, dropouts=dropouts))
         data.append(payload)
     length = min(len(stream) for stream in streams) // 4 * 4
     samples = np.array([stream[:length] for stream in streams])
@@ -208,6 +212,13 @@ def write_case(case, root, command):
         out.write(f"{len(writes):08x}\n{len(afe):08x}\n{len(expect):08x}\n")
         out.write(f"{mask(overflow):08x}\n{mask(lost):08x}\n{clear_index:08x}\n")
         out.write(f"{int(channel.symbols.sum()):08x}\n")
+
+    # Track state at the end, for FREQ and the lost count
+    if case.final_state:
+        with open(os.path.join(directory, "final.hex"), "w") as out:
+            out.write(header)
+            for track in range(TRACKS):
+                out.write(f"{int(channel.lost_count[track]) & 0xFF:02x}{int(channel.nu[track]) & 0xFFFF:04x}\n")
 
     if channel.windows is not None:
         with open(os.path.join(directory, "windows.hex"), "w") as out:

@@ -122,6 +122,7 @@ module walvis_rch_tb;
     localparam logic [11:0] EQ2     = 12'h08;
     localparam logic [11:0] WEIGHT  = 12'h0C;
     localparam logic [11:0] TSTATUS = 12'h10;
+    localparam logic [11:0] FREQ    = 12'h14;
     localparam logic [11:0] BYTES   = 12'h18;
 
     localparam logic [31:0] ID_VALUE = 32'h5752_4348;
@@ -159,6 +160,7 @@ module walvis_rch_tb;
     real  period_hi = 12.0;
     real  period_lo = 18.0;
     bit   bench_legacy = 1'b0;
+    bit   bench_scan = 1'b0;
     longint rc_cycle = 0;
     longint a_cycle = 0;
 
@@ -177,20 +179,20 @@ module walvis_rch_tb;
         #(half);
         forever begin
             #(half - 1.0);
-            if (!bench_legacy) begin
+            if (!bench_legacy && !bench_scan) begin
                 -> rc_pre;
             end
-            if (!aclk) begin
+            if (!aclk && !bench_scan) begin
                 -> a_pre;
             end
             #1.0;
             clk_hi = 1'b1;
             aclk = ~aclk;
             #1.0;
-            if (!bench_legacy) begin
+            if (!bench_legacy && !bench_scan) begin
                 -> rc_drive;
             end
-            if (aclk) begin
+            if (aclk && !bench_scan) begin
                 -> a_drive;
             end
             #(half - 1.0);
@@ -211,14 +213,14 @@ module walvis_rch_tb;
         #(3.7);
         forever begin
             #(half - 1.0);
-            if (bench_legacy) begin
+            if (bench_legacy && !bench_scan) begin
                 -> rc_pre;
             end
             #1.0;
             clk_lo = 1'b1;
             #1.0;
             -> lo_drive;
-            if (bench_legacy) begin
+            if (bench_legacy && !bench_scan) begin
                 -> rc_drive;
             end
             #(half - 1.0);
@@ -226,11 +228,24 @@ module walvis_rch_tb;
         end
     end
 
+    // In test mode scan_clk runs both roots, so it also paces the bench.
     initial begin : scan_clock_generator
         #(7.0);
         forever begin
-            #(20.0);
-            scan_clk = ~scan_clk;
+            #(19.0);
+            if (bench_scan) begin
+                -> rc_pre;
+                -> a_pre;
+            end
+            #1.0;
+            scan_clk = 1'b1;
+            #1.0;
+            if (bench_scan) begin
+                -> rc_drive;
+                -> a_drive;
+            end
+            #(19.0);
+            scan_clk = 1'b0;
         end
     end
 
@@ -265,6 +280,8 @@ module walvis_rch_tb;
     logic [36:0] beat_word [MAX_AFE];
     logic [43:0] expect_records [MAX_EXPECT];
     logic [31:0] count_records [16];
+    logic [23:0] final_records [32];
+    bit          final_known = 1'b0;
     int axi_count = 0;
     int afe_count = 0;
     int expect_count = 0;
@@ -301,6 +318,9 @@ module walvis_rch_tb;
         $readmemh({directory, "axi.hex"}, axi_records, 0, axi_count - 1);
         $readmemh({directory, "afe.hex"}, afe_records, 0, afe_count - 1);
         $readmemh({directory, "expect.hex"}, expect_records, 0, expect_count - 1);
+        if (final_known) begin
+            $readmemh({directory, "final.hex"}, final_records);
+        end
 
         // Wait records (track ff) only add their gap to the next beat's.
         record_count = afe_count;
@@ -1142,10 +1162,10 @@ module walvis_rch_tb;
         fail($sformatf("STATUS bit %0d not %0b after %0d reads", bit_index, level, tries));
     endtask
 
-    task automatic beat_burst(input int track, input int beats, input int gap);
+    task automatic beat_burst(input int track, input int beats, input int gap, input bit zeros = 1'b0);
         for (int i = 0; i < beats; i++) begin
             beat_gap[i] = gap;
-            beat_word[i] = {5'(track), 32'($urandom)};
+            beat_word[i] = {5'(track), zeros ? 32'h0 : 32'($urandom)};
         end
         afe_count = beats;
         start_beats();
@@ -1364,6 +1384,8 @@ module walvis_rch_tb;
         expect_read(track_register(3, TSTATUS), 32'h0, 32'h0000_0007, "track 3 off");
         wait_status_bit(1, 1'b0, 20);
         expect_read(STATUS, 32'h0, 32'hFFFF_FFFF, "engines off");
+
+        run_test_mode();
     endtask
 
     // Reset scenarios
@@ -1806,6 +1828,219 @@ module walvis_rch_tb;
         end
     endtask
 
+    // FREQ and the lost count of every track after a case, exact against the model
+    task automatic check_final_state();
+        logic [31:0] data;
+        for (int t = 0; t < 32; t++) begin
+            axi_read(track_register(t, FREQ), data);
+            if (data !== {16'h0, final_records[t][15:0]}) begin
+                fail($sformatf("track %0d FREQ %08h, model %04h", t, data, final_records[t][15:0]));
+            end
+            axi_read(track_register(t, TSTATUS), data);
+            if (data[23:16] !== final_records[t][23:16]) begin
+                fail($sformatf("track %0d lost count %0d, model %0d", t, data[23:16], final_records[t][23:16]));
+            end
+        end
+    endtask
+
+    // Tracks of different signal levels, so that every track runs its own gain
+    task automatic run_spread();
+        run_stream(1'b0, 1);
+        check_final_state();
+    endtask
+
+    // Every sticky flag of every track at once, then cleared one track at a time
+    logic [7:0] lost_seen [32];
+
+    task automatic expect_track_flags(input int track, input logic [2:0] flags, input string what);
+        logic [31:0] data;
+        axi_read(track_register(track, TSTATUS), data);
+        if (data[10:8] !== flags) begin
+            fail($sformatf("track %0d TSTATUS %08h %s, flags %03b expected", track, data, what, flags));
+        end
+        if (data[23:16] !== lost_seen[track]) begin
+            fail($sformatf("track %0d lost count %0d %s, %0d before", track, data[23:16], what, lost_seen[track]));
+        end
+    endtask
+
+    task automatic run_flags();
+        logic [31:0] data;
+        int waited;
+
+        // The formatter holds off through the whole case, so every byte buffer fills
+        // and drops words.
+        power_up(1'b0);
+        run_case(0);
+        ready_pause = 1'b1;
+        for (int t = 0; t < 32; t++) begin
+            prefix_only[t] = 1'b1;
+            lost_seen[t] = '0;
+        end
+        while (afe_running) begin
+            rc_cycles(16);
+        end
+        rc_cycles(1000);
+        for (int t = 0; t < 32; t++) begin
+            expect_track_flags(t, 3'b010, "with the formatter held off");
+        end
+
+        // With one symbol of acquisition and one of search, a track loses sync every other
+        // symbol, so a short burst of its own length sets each track's lost count apart. The
+        // beats carry zero samples, so no mark can match. A long burst with an acquisition of
+        // 64 symbols then fills every sample ring.
+        for (int e = 0; e < 2; e++) begin
+            axi_write(engine_register(e, SYNC), 32'h0000_F35A);
+            axi_write(engine_register(e, ACQ), 32'h0001_0001);
+        end
+        for (int t = 0; t < 32; t++) begin
+            beat_burst(t, 1 + t % 8, 0, 1'b1);
+        end
+        rc_cycles(1000);
+        for (int e = 0; e < 2; e++) begin
+            axi_write(engine_register(e, ACQ), 32'h0001_0040);
+        end
+        for (int t = 0; t < 32; t++) begin
+            beat_burst(t, 48, 0, 1'b1);
+        end
+        rc_cycles(2000);
+        for (int t = 0; t < 32; t++) begin
+            axi_read(track_register(t, TSTATUS), data);
+            if (data[10:8] !== 3'b111 || data[23:16] == 8'd0) begin
+                fail($sformatf("track %0d TSTATUS %08h, every flag expected", t, data));
+            end
+            lost_seen[t] = data[23:16];
+        end
+        expect_read(IRQ_STATUS, 32'h0000_000F, 32'hFFFF_FFFF, "every event");
+
+        // Stored words come out whole and in order after the release.
+        ready_mode = 0;
+        ready_pause = 1'b0;
+        waited = 0;
+        while (waited < 200) begin
+            rc_cycles(1);
+            waited = fmt_valid === 1'b1 ? 0 : waited + 1;
+        end
+        for (int t = 0; t < 32; t++) begin
+            if (received_words[t] < 16) begin
+                fail($sformatf("track %0d: %0d words after the release, 16 stored", t, received_words[t]));
+            end
+            axi_read(track_register(t, BYTES), data);
+            if (data !== 32'(4 * received_words[t])) begin
+                fail($sformatf("track %0d BYTES %0d, %0d words taken", t, data, received_words[t]));
+            end
+        end
+
+        // W1C of one track
+        for (int t = 0; t < 32; t++) begin
+            axi_write(track_register(t, TSTATUS), 32'h0000_0700);
+            expect_track_flags(t, 3'b000, "after its W1C");
+            for (int distance = 1; distance < 32; distance *= 2) begin
+                expect_track_flags(t ^ distance, (t ^ distance) > t ? 3'b111 : 3'b000,
+                                   $sformatf("after the W1C of track %0d", t));
+            end
+        end
+        expect_read(IRQ_STATUS, 32'h0000_000F, 32'hFFFF_FFFF, "after the TSTATUS clears");
+
+        // W1C of one interrupt bit
+        data = 32'h0000_000F;
+        for (int i = 0; i < 4; i++) begin
+            axi_write(IRQ_STATUS, 32'h1 << ((i * 3) % 4));
+            data[(i * 3) % 4] = 1'b0;
+            expect_read(IRQ_STATUS, data, 32'hFFFF_FFFF, "W1C of one event");
+        end
+    endtask
+
+    // Test mode
+    // aresetn is released 1 ns after an edge with a read of ID already offered, and the
+    // edges up to arready are counted.
+    task automatic release_latency(output int edges);
+        logic [31:0] data;
+        @(a_drive);
+        aresetn = 1'b0;
+        a_cycles(3);
+        aresetn = 1'b1;
+        s_axi_araddr = ID;
+        s_axi_arvalid = 1'b1;
+        edges = 0;
+        forever begin
+            @(a_pre);
+            edges++;
+            if (s_axi_arready === 1'b1) begin
+                break;
+            end
+            if (edges > 40) begin
+                fail("no read accepted after aresetn");
+                break;
+            end
+        end
+        @(a_drive);
+        s_axi_arvalid = 1'b0;
+        read_outstanding = 1'b1;
+        s_axi_rready = 1'b1;
+        data = '0;
+        for (int i = 0; i < 40; i++) begin
+            @(a_pre);
+            if (s_axi_rvalid === 1'b1) begin
+                data = s_axi_rdata;
+                break;
+            end
+        end
+        if (data !== ID_VALUE) begin
+            fail($sformatf("ID read after aresetn returned %08h", data));
+        end
+        @(a_drive);
+        s_axi_rready = 1'b0;
+        read_outstanding = 1'b0;
+    endtask
+
+    // scan_clk on both roots with scan_en low. The reset synchronizers are bypassed, so
+    // the slave leaves reset two edges earlier than in operation. Registers and the
+    // datapath are then used through the bridge as usual.
+    task automatic run_test_mode();
+        int functional_edges;
+        int test_edges;
+        logic [31:0] data;
+
+        release_latency(functional_edges);
+
+        @(a_drive);
+        rst_n = 1'b0;
+        aresetn = 1'b0;
+        irq_enable_shadow = '0;
+        test_mode = 1'b1;
+        bench_scan = 1'b1;
+        a_cycles(4);
+        rst_n = 1'b1;
+        aresetn = 1'b1;
+        a_cycles(4);
+        release_latency(test_edges);
+        $display("read accepted %0d edges after aresetn in operation, %0d in test mode", functional_edges, test_edges);
+        if (functional_edges - test_edges != 2) begin
+            fail($sformatf("aresetn release takes %0d edges in test mode and %0d in operation", test_edges,
+                           functional_edges));
+        end
+
+        read_when_ready(engine_register(0, STEP), data, "in test mode");
+        if (data !== 32'h0001_4000) begin
+            fail($sformatf("STEP %08h in test mode", data));
+        end
+        axi_write(engine_register(1, SYNC), 32'h0002_A5C3);
+        expect_read(engine_register(1, SYNC), 32'h0002_A5C3, 32'hFFFF_FFFF, "SYNC in test mode");
+        axi_write(track_register(21, EQ0), 32'h0004_0100);
+        expect_read(track_register(21, EQ0), 32'h0004_0100, 32'hFFFF_FFFF, "EQ0 in test mode");
+        expect_read(STATUS, 32'h0, 32'h0000_0001, "STATUS in test mode");
+
+        axi_write(TRACK_ENABLE, 32'h0020_0000);
+        expect_read(track_register(21, TSTATUS), 32'h0000_0001, 32'h00FF_FF07, "track 21 acquiring in test mode");
+        beat_burst(21, 48, 0);
+        rc_cycles(100);
+        expect_read(track_register(21, TSTATUS), 32'h0000_0100, 32'h00FF_FF00, "sample overflow in test mode");
+        axi_read(engine_register(1, SYMBOLS), data);
+        if (data == 32'h0 || data > 32'd200) begin
+            fail($sformatf("engine 1 SYMBOLS %0d after 48 beats in test mode", data));
+        end
+    endtask
+
     // Watchdog
     real watchdog_us = 2000.0;
 
@@ -1838,9 +2073,10 @@ module walvis_rch_tb;
         symbols_tolerance = test_name == "combine" || test_name == "fast1p";
         case (test_name)
             "rate_switch", "resets": case_name = "legacy";
-            "backpressure": case_name = "workload";
+            "backpressure", "flags": case_name = "workload";
             default: ;
         endcase
+        final_known = test_name == "spread";
         void'($value$plusargs("case=%s", case_name));
         void'($value$plusargs("case_root=%s", case_root));
         $display("run %s on case %s", test_name, case_name);
@@ -1859,6 +2095,8 @@ module walvis_rch_tb;
             "combine": run_combine();
             "dropout": run_dropout();
             "fast1p": run_fast1p();
+            "spread": run_spread();
+            "flags": run_flags();
             default: fail($sformatf("unknown test %s", test_name));
         endcase
         finish_run();
