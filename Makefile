@@ -19,12 +19,13 @@ lint:
 
 units:
 	$(MAKE) -C tests/unit/front all
-	sh tests/unit/sample_read_rtl/run.sh
-	sh tests/unit/timing_loop/run.sh
-	sh tests/unit/viterbi/run.sh
-	sh tests/unit/sync_ctrl/run.sh
-	sh tests/unit/top/run.sh
-	sh tests/unit/review_cases/run.sh
+	bash tests/unit/sample_read_rtl/run.sh
+	bash tests/unit/timing_loop/run.sh
+	bash tests/unit/viterbi/run.sh
+	bash tests/unit/freq_combine/run.sh
+	bash tests/unit/sync_ctrl/run.sh
+	bash tests/unit/top/run.sh
+	bash tests/unit/review_cases/run.sh
 	$(MAKE) -C tests/unit/sample_read
 
 bench:
@@ -40,10 +41,10 @@ coverage:
 sim: rate-switch reset-x
 
 rate-switch:
-	sh tests/rate_switch/run.sh
+	python3 tests/rate_switch/run.py
 
 reset-x:
-	sh tests/reset_x/run.sh
+	bash tests/reset_x/run.sh
 
 # Reference model
 model-cases:
