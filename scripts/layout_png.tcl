@@ -10,4 +10,4 @@ gui::set_display_controls "Instances/*" visible true
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Misc/Detailed view" visible true
 gui::set_display_controls "Layers/*" visible true
-save_image -area [list 0 0 $width $height] -resolution [expr { $width / 900.0 }] $::env(PNG)
+save_image -area [list 0 0 $width $height] -resolution [expr { $width / 640.0 }] $::env(PNG)
