@@ -56,6 +56,7 @@ model-long:
 
 # Physical design through global route
 include flow/flow.mk
+FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/walvis_rch/base
 
 early: gplace
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_3_place_gp.odb --out build/signoff/early -j $(SIGNOFF_CORES)
