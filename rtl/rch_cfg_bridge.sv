@@ -1,10 +1,11 @@
 // Four-phase request and acknowledge from aclk into clk_rc
 //
-// The aclk side loads its payload and raises req only after it has seen ack low, and the clk_rc
-// side performs one register access per rising req and answers with ack. Each side's copy of
-// the other's handshake level resets to busy, so a reset of either side cannot start or replay a
-// transfer before the other side has been seen idle. rc_ready tells the aclk side that clk_rc is
-// out of reset and has seen req low, and while it is low every access ends at once with SLVERR.
+// The aclk side loads its payload and raises req only after it has seen ack low. The clk_rc side
+// copies the payload into its own registers when it sees req rise, performs the register access
+// from that copy in the next cycle and answers with ack. Each side's copy of the other's
+// handshake level resets to busy, so a reset of either side cannot start or replay a transfer
+// before the other side has been seen idle. rc_ready tells the aclk side that clk_rc is out of
+// reset and has seen req low, and while it is low every access ends at once with SLVERR.
 module rch_cfg_bridge (
     // aclk side
     input  wire        aclk,
@@ -46,10 +47,16 @@ module rch_cfg_bridge (
     // clk_rc side
     logic        ack;
     logic        rc_ready;
+    logic        pending;
+    logic        rc_write;
+    logic [11:2] rc_addr;
+    logic [31:0] rc_wdata;
+    logic [3:0]  rc_wstrb;
     logic [31:0] answer_rdata;
     logic        answer_error;
 
     wire req_seen;
+    wire take;
 
     // handshake synchronizers
     rch_sync #(
@@ -108,23 +115,40 @@ module rch_cfg_bridge (
         end
     end
 
-    // clk_rc acknowledge
-    assign cfg_req = req_seen & rc_ready & ~ack;
-    assign cfg_write = payload_write;
-    assign cfg_addr = payload_addr;
-    assign cfg_wdata = payload_wdata;
-    assign cfg_wstrb = payload_wstrb;
+    // clk_rc capture
+    // The payload crosses into flops of this side before the access, so the register decode and
+    // read muxes stay inside clk_rc and the crossing bound sees only flop to flop paths.
+    assign take = req_seen & rc_ready & ~ack & ~pending;
+
+    always_ff @(posedge clk_rc) begin
+        if (take) begin
+            rc_write <= payload_write;
+            rc_addr <= payload_addr;
+            rc_wdata <= payload_wdata;
+            rc_wstrb <= payload_wstrb;
+        end
+    end
+
+    // clk_rc access and acknowledge
+    assign cfg_req = pending;
+    assign cfg_write = rc_write;
+    assign cfg_addr = rc_addr;
+    assign cfg_wdata = rc_wdata;
+    assign cfg_wstrb = rc_wstrb;
 
     always_ff @(posedge clk_rc or negedge rc_rst_n) begin
         if (!rc_rst_n) begin
             rc_ready <= 1'b0;
+            pending <= 1'b0;
             ack <= 1'b0;
         end else begin
             if (~req_seen) begin
                 rc_ready <= 1'b1;
             end
 
-            if (cfg_req) begin
+            pending <= take;
+
+            if (pending) begin
                 ack <= 1'b1;
             end else if (~req_seen) begin
                 ack <= 1'b0;
@@ -133,7 +157,7 @@ module rch_cfg_bridge (
     end
 
     always_ff @(posedge clk_rc) begin
-        if (cfg_req) begin
+        if (pending) begin
             answer_rdata <= cfg_rdata;
             answer_error <= cfg_error;
         end
