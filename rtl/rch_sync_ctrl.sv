@@ -75,75 +75,132 @@ module rch_sync_ctrl (
     logic [7:0]  lost [16];
     logic [15:0] written [16];
 
+    // Track selects
+    // vb_track advances by one in every cycle, so the track after next, decoded now, names the
+    // next track one cycle later. The registered one-hot selects drive the per-track read muxes
+    // and write enables, which keeps the decoders and the large fanout of vb_track off both stages.
+    logic [3:0]  after_next_track;
+    logic [15:0] coming_select;
+    logic [15:0] slot_select;
+
+    assign after_next_track = vb_track + 4'd2;
+
+    always_ff @(posedge clk) begin
+        for (int t = 0; t < 16; t++)
+            coming_select[t] <= after_next_track == 4'(t);
+        slot_select <= coming_select;
+    end
+
     // Next track
     // One cycle ahead of its slot, the next track's registers are read and the compares that need
     // only its context are made, which keeps the read muxes and the mark distance off the slot path.
     // The sync configuration is sampled here one cycle before it is used, which no register write
     // can tell apart from a write one cycle later.
-    logic [3:0]  coming_track;
+    logic        coming_enabled;
     logic        coming_fresh;
     logic [1:0]  coming_state;
+    logic [1:0]  coming_track_state;
+    logic [5:0]  coming_word_pointer;
+    logic [7:0]  coming_lost;
+    logic [15:0] coming_written;
+    logic [14:0] ring_count;
+    logic [14:0] ring_shift;
+    logic [7:0]  ring_weak_run;
+    logic        ring_drop_word;
     logic [14:0] coming_count;
     logic [14:0] coming_shift;
     logic [7:0]  coming_weak_run;
     logic        coming_drop_word;
 
-    assign coming_track = vb_track + 4'd1;
-    assign coming_fresh = fresh[coming_track] || !track_enable[coming_track];
-    assign coming_count = coming_fresh ? 15'd0 : count_ring[15];
-    assign coming_shift = coming_fresh ? 15'd0 : shift_ring[15];
-    assign coming_weak_run = coming_fresh ? 8'd0 : weak_ring[15];
-    assign coming_drop_word = coming_fresh ? 1'b0 : drop_ring[15];
+    always_comb begin
+        coming_track_state = OFF;
+        coming_word_pointer = 6'd0;
+        coming_lost = 8'd0;
+        coming_written = 16'd0;
+        for (int t = 0; t < 16; t++) begin
+            coming_track_state = coming_track_state | (coming_select[t] ? state[t] : OFF);
+            coming_word_pointer = coming_word_pointer | (coming_select[t] ? word_pointer[t] : 6'd0);
+            coming_lost = coming_lost | (coming_select[t] ? lost[t] : 8'd0);
+            coming_written = coming_written | (coming_select[t] ? written[t] : 16'd0);
+        end
+    end
+
+    assign coming_enabled = |(coming_select & track_enable);
+    assign coming_fresh = |(coming_select & (fresh | ~track_enable));
+
+    assign ring_count = count_ring[15];
+    assign ring_shift = shift_ring[15];
+    assign ring_weak_run = weak_ring[15];
+    assign ring_drop_word = drop_ring[15];
+
+    assign coming_count = coming_fresh ? 15'd0 : ring_count;
+    assign coming_shift = coming_fresh ? 15'd0 : ring_shift;
+    assign coming_weak_run = coming_fresh ? 8'd0 : ring_weak_run;
+    assign coming_drop_word = coming_fresh ? 1'b0 : ring_drop_word;
 
     // The state as it will be in the slot, after this cycle's enable or disable
     always_comb begin
-        if (!track_enable[coming_track])
+        if (!coming_enabled)
             coming_state = OFF;
-        else if (state[coming_track] == OFF)
+        else if (coming_track_state == OFF)
             coming_state = ACQUIRE;
         else
-            coming_state = state[coming_track];
+            coming_state = coming_track_state;
     end
 
     // Mark distance over the 15 kept bits, finished with the incoming bit in the slot
-    logic [14:0] coming_difference;
+    // A clear context has the distance of the mark itself. Both distances are formed in parallel
+    // and the clear flag picks one, so the flag's read mux stays off the adder tree.
+    function automatic logic [4:0] ones(input logic [14:0] value);
+        logic [1:0] group [5];
+
+        for (int g = 0; g < 5; g++)
+            group[g] = 2'(value[3*g]) + 2'(value[3*g+1]) + 2'(value[3*g+2]);
+        return (5'(group[0]) + 5'(group[1])) + (5'(group[2]) + 5'(group[3])) + 5'(group[4]);
+    endfunction
+
+    logic [14:0] ring_difference;
     logic [4:0]  coming_distance;
     logic        coming_match_zero;
     logic        coming_match_one;
 
-    assign coming_difference = coming_shift ^ sync_mark[15:1];
-
-    always_comb begin
-        coming_distance = 5'd0;
-        for (int i = 0; i < 15; i++)
-            coming_distance = coming_distance + 5'(coming_difference[i]);
-    end
+    assign ring_difference = ring_shift ^ sync_mark[15:1];
+    assign coming_distance = coming_fresh ? ones(sync_mark[15:1]) : ones(ring_difference);
 
     assign coming_match_zero = coming_distance + 5'(sync_mark[0]) <= {3'd0, sync_tolerance};
     assign coming_match_one = coming_distance + 5'(!sync_mark[0]) <= {3'd0, sync_tolerance};
 
     // Counter ends and weak limit
     // The weak run reaches the dropout length in the slot exactly when a weak bit arrives and the
-    // run is already one short of it (or saturated).
-    logic [14:0] coming_count_plus;
-    logic [11:0] coming_bytes_plus;
+    // run is already one short of it (or saturated). Each limit is compared on the ring entry and
+    // on a clear context (count and run of zero), and the clear flag picks the result.
+    logic [14:0] ring_count_plus;
+    logic [11:0] ring_bytes_plus;
     logic        coming_acquire_end;
     logic        coming_search_end;
     logic        coming_block_end;
+    logic        ring_weak_limit;
     logic        coming_weak_limit;
 
-    assign coming_count_plus = coming_count + 15'd1;
-    assign coming_bytes_plus = coming_count[14:3] + 12'd1;
-    assign coming_acquire_end = coming_count_plus >= {5'd0, acq_length};
-    assign coming_search_end = coming_count_plus >= {5'd0, search_length};
-    assign coming_block_end = coming_bytes_plus >= {block_words, 2'b00};
-    assign coming_weak_limit = dropout_length != 8'd0 && coming_weak_run >= dropout_length - 8'd1;
+    assign ring_count_plus = ring_count + 15'd1;
+    assign ring_bytes_plus = ring_count[14:3] + 12'd1;
+    assign coming_acquire_end = coming_fresh ? acq_length <= 10'd1 : ring_count_plus >= {5'd0, acq_length};
+    assign coming_search_end = coming_fresh ? search_length <= 10'd1 : ring_count_plus >= {5'd0, search_length};
+    assign coming_block_end = coming_fresh ? block_words == 10'd0 : ring_bytes_plus >= {block_words, 2'b00};
+    assign ring_weak_limit = ring_weak_run >= dropout_length - 8'd1;
+    assign coming_weak_limit = dropout_length != 8'd0 && (coming_fresh ? dropout_length == 8'd1 : ring_weak_limit);
 
     // Slot operands
+    // The increments and the full-buffer pointer of the per-track registers are formed here too,
+    // so the slot only selects them.
     logic [1:0]  slot_state;
     logic [5:0]  slot_word_pointer;
+    logic [5:0]  slot_word_pointer_plus;
+    logic [5:0]  full_pointer;
     logic [7:0]  slot_lost;
+    logic [7:0]  slot_lost_plus;
     logic [15:0] slot_written;
+    logic [15:0] slot_written_plus;
     logic        slot_match_zero;
     logic        slot_match_one;
     logic        slot_acquire_end;
@@ -159,9 +216,13 @@ module rch_sync_ctrl (
     end
 
     always_ff @(posedge clk) begin
-        slot_word_pointer <= word_pointer[coming_track];
-        slot_lost <= lost[coming_track];
-        slot_written <= written[coming_track];
+        slot_word_pointer <= coming_word_pointer;
+        slot_word_pointer_plus <= coming_word_pointer + 6'd1;
+        full_pointer <= {coming_word_pointer[5:4] - 2'd1, coming_word_pointer[3:0]};
+        slot_lost <= coming_lost;
+        slot_lost_plus <= coming_lost == 8'hff ? 8'hff : coming_lost + 8'd1;
+        slot_written <= coming_written;
+        slot_written_plus <= coming_written + 16'd1;
         slot_match_zero <= coming_match_zero;
         slot_match_one <= coming_match_one;
         slot_acquire_end <= coming_acquire_end;
@@ -182,9 +243,14 @@ module rch_sync_ctrl (
     assign slot_shift = shift_ring[0];
     assign slot_weak_run = weak_ring[0];
     assign slot_drop_word = drop_ring[0];
-    assign slot_read_pointer = read_pointer[6*vb_track +: 6];
-    assign slot_enabled = track_enable[vb_track];
+    assign slot_enabled = |(slot_select & track_enable);
     assign slot_active = vb_valid && slot_enabled && slot_state != OFF;
+
+    always_comb begin
+        slot_read_pointer = 6'd0;
+        for (int t = 0; t < 16; t++)
+            slot_read_pointer = slot_read_pointer | (slot_select[t] ? read_pointer[6*t +: 6] : 6'd0);
+    end
 
     // Mark match and dropout
     logic [14:0] next_shift;
@@ -218,14 +284,12 @@ module rch_sync_ctrl (
     logic        byte_done;
     logic [1:0]  byte_index;
     logic        block_start;
-    logic [5:0]  full_pointer;
     logic        buffer_full;
     logic        block_done;
 
     assign byte_done = slot_count[2:0] == 3'd7;
     assign byte_index = slot_count[4:3];
     assign block_start = slot_count[14:5] == 10'd0;
-    assign full_pointer = {slot_word_pointer[5:4] - 2'd1, slot_word_pointer[3:0]};
     assign buffer_full = slot_read_pointer == full_pointer;
     assign block_done = byte_done && slot_block_end;
 
@@ -290,7 +354,7 @@ module rch_sync_ctrl (
                     end
 
                     if (byte_index == 2'd3 && write_byte)
-                        next_word_pointer = slot_word_pointer + 6'd1;
+                        next_word_pointer = slot_word_pointer_plus;
 
                     if (block_done) begin
                         next_state = SEARCH;
@@ -316,8 +380,8 @@ module rch_sync_ctrl (
 
     assign kept_weak_run = lose ? 8'd0 : next_weak_run;
 
-    assign next_lost = (lose && slot_lost != 8'hff) ? slot_lost + 8'd1 : slot_lost;
-    assign next_written = write_byte ? slot_written + 16'd1 : slot_written;
+    assign next_lost = lose ? slot_lost_plus : slot_lost;
+    assign next_written = write_byte ? slot_written_plus : slot_written;
 
     // Rings
     always_ff @(posedge clk) begin
@@ -355,7 +419,7 @@ module rch_sync_ctrl (
 
     always_comb begin
         for (int t = 0; t < 16; t++) begin
-            slot_hit[t] = slot_active && vb_track == 4'(t);
+            slot_hit[t] = slot_active && slot_select[t];
             start[t] = track_enable[t] && state[t] == OFF;
         end
     end
@@ -413,7 +477,7 @@ module rch_sync_ctrl (
 
     // Timing loop controls and events
     // A loss at symbol k must restart the timing loop from symbol k + 1 on. The restart leaves here
-    // 9 cycles after the symbol's eq_valid and waits as pending until the track's next slot, at least
+    // 10 cycles after the symbol's eq_valid and waits as pending until the track's next slot, at least
     // 16 cycles after it. This and the acquisition flag hold while the Viterbi latency stays under 16.
     logic [15:0] set_byte_overflow;
     logic [15:0] set_sync_lost;

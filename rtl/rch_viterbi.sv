@@ -24,9 +24,9 @@ module rch_viterbi (
     output logic        vb_weak
 );
 
-    // Symbols leave 9 cycles after they enter. The engine reads this figure, the unit does not.
+    // Symbols leave 10 cycles after they enter. The engine reads this figure, the unit does not.
     /* verilator lint_off UNUSEDPARAM */
-    localparam int LATENCY = 9;
+    localparam int LATENCY = 10;
     /* verilator lint_on UNUSEDPARAM */
 
     // a < b for path metrics that wrap at 2^12
@@ -44,10 +44,10 @@ module rch_viterbi (
     // The slot track advances by one every cycle, so a context written back d cycles after it is
     // read needs 16 - d ring registers. The path metrics are read in stage 5 and the survivors in
     // stage 6, and both are written at the end of stage 6. The best path is read in stage 0 and
-    // written at the end of stage 8.
+    // written at the end of stage 9.
     localparam int METRIC_LENGTH = 15;
     localparam int SURVIVOR_LENGTH = 16;
-    localparam int BEST_STAGE = 8;
+    localparam int BEST_STAGE = 9;
     localparam int BEST_LENGTH = 16 - BEST_STAGE;
 
     logic signed [7:0]   p;
@@ -319,7 +319,6 @@ module rch_viterbi (
     logic [3:0]   s7_track;
     logic         s7_weak;
     logic [95:0]  s7_metric;
-    logic [127:0] s7_survivor;
 
     logic [127:0] old_survivor;
     logic [95:0]  new_metric;
@@ -362,7 +361,6 @@ module rch_viterbi (
     end
 
     assign s7_metric = path_metric[0];
-    assign s7_survivor = survivor[0];
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -376,46 +374,23 @@ module rch_viterbi (
         s7_weak <= s6_weak;
     end
 
-    // Stage 7: best state, first two levels
+    // Stage 7: best state, pairs
     // Ties go to the lower state index at every level, so the tree picks the lowest index among
-    // equal minima.
+    // equal minima. Only the metrics and the winning indices go down the tree. The survivors stay
+    // in their ring, where stage 9 finds them two places on, and are picked there by the indices.
     logic        s8_valid;
     logic [3:0]  s8_track;
     logic        s8_weak;
-    logic [23:0] s8_metric;
-    logic [5:0]  s8_state;
-    logic [31:0] s8_survivor;
+    logic [47:0] s8_metric;
+    logic [3:0]  s8_pair;
 
     logic [47:0] pair_metric;
-    logic [11:0] pair_state;
-    logic [63:0] pair_survivor;
-    logic [23:0] quad_metric;
-    logic [5:0]  quad_state;
-    logic [31:0] quad_survivor;
+    logic [3:0]  pair_upper;
 
     always_comb begin
         for (int i = 0; i < 4; i++) begin
-            if (metric_less(s7_metric[24*i+12 +: 12], s7_metric[24*i +: 12])) begin
-                pair_metric[12*i +: 12] = s7_metric[24*i+12 +: 12];
-                pair_state[3*i +: 3] = 3'(2*i+1);
-                pair_survivor[16*i +: 16] = s7_survivor[32*i+16 +: 16];
-            end else begin
-                pair_metric[12*i +: 12] = s7_metric[24*i +: 12];
-                pair_state[3*i +: 3] = 3'(2*i);
-                pair_survivor[16*i +: 16] = s7_survivor[32*i +: 16];
-            end
-        end
-
-        for (int i = 0; i < 2; i++) begin
-            if (metric_less(pair_metric[24*i+12 +: 12], pair_metric[24*i +: 12])) begin
-                quad_metric[12*i +: 12] = pair_metric[24*i+12 +: 12];
-                quad_state[3*i +: 3] = pair_state[6*i+3 +: 3];
-                quad_survivor[16*i +: 16] = pair_survivor[32*i+16 +: 16];
-            end else begin
-                quad_metric[12*i +: 12] = pair_metric[24*i +: 12];
-                quad_state[3*i +: 3] = pair_state[6*i +: 3];
-                quad_survivor[16*i +: 16] = pair_survivor[32*i +: 16];
-            end
+            pair_upper[i] = metric_less(s7_metric[24*i+12 +: 12], s7_metric[24*i +: 12]);
+            pair_metric[12*i +: 12] = pair_upper[i] ? s7_metric[24*i+12 +: 12] : s7_metric[24*i +: 12];
         end
     end
 
@@ -429,25 +404,70 @@ module rch_viterbi (
     always_ff @(posedge clk) begin
         s8_track <= s7_track;
         s8_weak <= s7_weak;
-        s8_metric <= quad_metric;
-        s8_state <= quad_state;
-        s8_survivor <= quad_survivor;
+        s8_metric <= pair_metric;
+        s8_pair <= pair_upper;
     end
 
-    // Stage 8: best state, best path, output bit
-    logic        final_less;
-    logic [2:0]  best_state;
-    logic [15:0] best_survivor;
-    logic [18:0] new_best_path;
+    // Stage 8: best state, halves
+    logic        s9_valid;
+    logic [3:0]  s9_track;
+    logic        s9_weak;
+    logic [23:0] s9_metric;
+    logic [1:0]  s9_lower;
+    logic [1:0]  s9_upper;
 
-    assign final_less = metric_less(s8_metric[23:12], s8_metric[11:0]);
-    assign best_state = final_less ? s8_state[5:3] : s8_state[2:0];
-    assign best_survivor = final_less ? s8_survivor[31:16] : s8_survivor[15:0];
+    logic [23:0] half_metric;
+    logic [3:0]  half_state;
+
+    always_comb begin
+        for (int i = 0; i < 2; i++) begin
+            if (metric_less(s8_metric[24*i+12 +: 12], s8_metric[24*i +: 12])) begin
+                half_metric[12*i +: 12] = s8_metric[24*i+12 +: 12];
+                half_state[2*i +: 2] = {1'b1, s8_pair[2*i+1]};
+            end else begin
+                half_metric[12*i +: 12] = s8_metric[24*i +: 12];
+                half_state[2*i +: 2] = {1'b0, s8_pair[2*i]};
+            end
+        end
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            s9_valid <= 1'b0;
+        else
+            s9_valid <= s8_valid;
+    end
+
+    always_ff @(posedge clk) begin
+        s9_track <= s8_track;
+        s9_weak <= s8_weak;
+        s9_metric <= half_metric;
+        s9_lower <= half_state[1:0];
+        s9_upper <= half_state[3:2];
+    end
+
+    // Stage 9: best state, best path, output bit
+    // The half winners are registered, so their survivor muxes settle while the last compare runs.
+    logic [127:0] late_survivor;
+    logic [15:0]  lower_survivor;
+    logic [15:0]  upper_survivor;
+    logic         final_less;
+    logic [2:0]   best_state;
+    logic [15:0]  best_survivor;
+    logic [18:0]  new_best_path;
+
+    assign late_survivor = survivor[2];
+    assign lower_survivor = late_survivor[16*s9_lower +: 16];
+    assign upper_survivor = late_survivor[64 + 16*s9_upper +: 16];
+
+    assign final_less = metric_less(s9_metric[23:12], s9_metric[11:0]);
+    assign best_state = final_less ? {1'b1, s9_upper} : {1'b0, s9_lower};
+    assign best_survivor = final_less ? upper_survivor : lower_survivor;
     assign new_best_path = {best_survivor, best_state[0], best_state[1], best_state[2]};
 
     // Best path ring
     // The vector is rewritten in every slot, valid or not. An empty slot carries the unchanged
-    // context through stages 6 to 8, so the selection above gives back the stored vector.
+    // context through stages 6 to 9, so the selection above gives back the stored vector.
     always_ff @(posedge clk) begin
         best_path[0] <= new_best_path;
         for (int i = 1; i < BEST_LENGTH; i++)
@@ -461,10 +481,10 @@ module rch_viterbi (
             vb_bit <= 1'b0;
             vb_weak <= 1'b0;
         end else begin
-            vb_valid <= s8_valid;
-            vb_track <= s8_track;
+            vb_valid <= s9_valid;
+            vb_track <= s9_track;
             vb_bit <= new_best_path[18];
-            vb_weak <= s8_weak;
+            vb_weak <= s9_weak;
         end
     end
 

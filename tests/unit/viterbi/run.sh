@@ -33,6 +33,7 @@ rtl_faults=(
     "survivor_clear_early~s5_fresh ? 128'd0~s4_fresh ? 128'd0"
     "empty_slot_adds~if (s5_valid) begin~if (1'b1) begin"
     "metric_ring_long~localparam int METRIC_LENGTH = 15;~localparam int METRIC_LENGTH = 16;"
+    "survivor_pick_early~assign late_survivor = survivor[2];~assign late_survivor = survivor[1];"
 )
 for fault in "${rtl_faults[@]}"; do
     IFS='~' read -r name from to <<< "$fault"

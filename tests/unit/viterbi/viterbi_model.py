@@ -7,7 +7,7 @@ import random
 import shutil
 
 MASK12 = 0xFFF
-LATENCY = 9
+LATENCY = 10
 DECISION_DELAY = 18
 
 
