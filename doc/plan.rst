@@ -181,7 +181,7 @@ k + 1, which starts 16 cycles after the read of symbol k. The table gives the bu
 the cycle in which the slot counter names track t. The units' ``LATENCY`` values are 3 (sample read, slot start to
 window), 2 (interpolator), 2 (gain), 3 (equalizer) and 5 (timing loop, equalized sample to step), so the step is
 registered at the end of cycle 14 and lands in the position at the end of cycle 15. The Viterbi detector has a latency
-of 9 and runs beside the timing loop.
+of 10 and runs beside the timing loop.
 
 .. list-table::
    :header-rows: 1
@@ -239,28 +239,29 @@ of 9 and runs beside the timing loop.
      - ``rch_viterbi``, ACS
      - Candidate metrics (adds), then compare and select. Path metrics and survivors are written back at the end of
        cycle 16.
-   * - 17, 18
+   * - 17 to 19
      - ``rch_viterbi``
-     - Best state over two stages, best path written back, decided bit out.
-   * - 18
-     - ``rch_sync_ctrl``
-     - The next track's registers are read and its mark distance and counter limits are compared.
+     - Best state over three stages of one compare each (pairs, halves, final), best path written back, decided bit
+       out.
    * - 19
      - ``rch_sync_ctrl``
-     - Slot of t: state, counters, byte assembly and buffer-full test.
+     - The next track's registers are read and its mark distance and counter limits are compared.
    * - 20
      - ``rch_sync_ctrl``
-     - Byte write, restart, acquisition flag and events leave from flops. The byte buffer writes in cycle 21.
+     - Slot of t: state, counters, byte assembly and buffer-full test.
+   * - 21
+     - ``rch_sync_ctrl``
+     - Byte write, restart, acquisition flag and events leave from flops. The byte buffer writes in cycle 22.
 
 Cycle 15 gives the wire between the timing loop and the sample read a cycle of its own, so there is no spare cycle in
 the rotation. The gain loop closes with room to spare. The gain error leaves in cycle 12, the new gain is written at
 the end of cycle 13 and the track's next gain read is in cycle 21. The best path of symbol k is written at the end of
-cycle 18 and read as early decisions for symbol k + 1 in cycle 26.
+cycle 19 and read as early decisions for symbol k + 1 in cycle 26.
 
 Sync control also closes a loop with the timing loop. A loss of sync at symbol k restarts the delay compensation from
 symbol k + 1 on, and the end of the first acquisition at symbol k switches the loop to tracking from symbol k + 1 on.
-The restart and the acquisition flag of symbol k are visible from cycle 20, and the select stage of symbol k + 1 comes
-no earlier than cycle 26, so the bound holds with 6 cycles to spare. It holds as long as the Viterbi latency is 15 or
+The restart and the acquisition flag of symbol k are visible from cycle 21, and the select stage of symbol k + 1 comes
+no earlier than cycle 26, so the bound holds with 5 cycles to spare. It holds as long as the Viterbi latency is 15 or
 less. A restart is held as pending by track until the track's next valid slot takes it, so it is never missed when the
 next slot is empty.
 
