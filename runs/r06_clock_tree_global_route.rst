@@ -49,8 +49,11 @@ delay buffers on ``clk_hi`` (nets ``delaynet_*_clk_hi``) and their double-spacin
 channels between macros are free of overflow, so DR-05 holds; DR-10 does not, at the north macros' die-side edge.
 
 What follows: the plan's own clock structure at the roots, with the muxes and the trunk placed by script, removes
-the delay chains from the pin area. For the north edge, a global-route trial with the met2 and met3 adjustments
-lowered in those three channels only was started on this database; its result is recorded when it ends.
+the delay chains from the pin area. For the north edge, a second global route of the same database lowered the met2
+and met3 adjustments to 0.1 and 0.05 in the three north die-side channels only. It made the overflow worse (47, of
+which 36 in the same GCell row at y = 1773.3 um), so the cause is not the channels' routing capacity but the GCell row
+that the macro edge cuts, where the port-0 pins need their access. The next trial moves the north macros so that their
+pin edge lies on a GCell boundary; that needs a new floorplan and was not run.
 
 Not run: detailed routing, the insertion, skew and port-register balance script, and the timing of legacy and shift
 mode on this database.
