@@ -52,7 +52,7 @@ First review
      - Budget of 2.8 ns (2.95 ns with derate) with NAND-NAND muxes, a placed met4 trunk and 0.7 ns of leaves. Above
        3.0 ns at the first tree, the gate is folded into a per-engine scan mux.
      - First clock tree at ss, insertion script per clock pin and mode.
-     - not built yet
+     - not measured: only the stock clock tree was built (run 06)
    * - DR-05
      - A centred mid-south gap left only 84 um for about 140 um of pins, the muxes and the trunk.
      - high
@@ -60,7 +60,7 @@ First review
        buffer. North row at the same x. The gap is wider than the plan's 780 to 900 um because the outline follows the
        measured netlist.
      - Global route of the placed design without overflow in the gap, and the floorplan check of pin sides.
-     - open
+     - holds: no global-route overflow in the mid-south gap (run 06)
    * - DR-06
      - A loop history of phase and the track's own frequency does not cancel under frequency combining, leaving a
        timing error of -0.03 sample at N = 15.
@@ -91,20 +91,20 @@ First review
      - medium
      - Grid sized for 48 mW of SRAMs and at least 100 mW of logic.
      - Power of the first netlist on the workload, and early IR on the placed design.
-     - open
+     - fails by estimate: about 153 mA a rail on the workload against 85 mA (run 05); IR not analysed
    * - DR-10
      - Several port-1 pins do not face the logic, and the row ends had no channels.
      - medium
      - Channels of at least 45 um on every macro edge with pins. The floorplan script checks every macro pin's access.
      - Global route overflow per channel, and the floorplan check.
-     - open
+     - fails: overflow of 27 GCells along the north SRAMs' die-side edge (run 06)
    * - DR-11
      - The SRAM half-cycle read left about 3.8 ns for the wire, and the gain stage needs two cycles.
      - medium
      - Window cut in cycle 2, gain in cycles 5 and 6. As built, the step return uses the last cycle, so no cycle is
        spare, and every loop stage is sized for one wide add.
      - Placed timing at ss of the loop path and the SRAM read paths.
-     - open
+     - placed: SRAM read data +3.82 ns or better on all six macros; the loop stages were not among the worst paths (run 04)
    * - DR-12
      - ``cells = 74,000`` lets synthesis reach 111,000 cells.
      - medium
