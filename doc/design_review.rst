@@ -104,7 +104,7 @@ First review
      - Window cut in cycle 2, gain in cycles 5 and 6. As built, the step return uses the last cycle, so no cycle is
        spare, and every loop stage is sized for one wide add.
      - Placed timing at ss of the loop path and the SRAM read paths.
-     - placed: SRAM read data +3.82 ns or better on all six macros; the loop stages were not among the worst paths (run 04)
+     - placed, before repair: SRAM read data +3.82 ns or better on all six macros, 25 failing endpoints in the timing loop (run 04)
    * - DR-12
      - ``cells = 74,000`` lets synthesis reach 111,000 cells.
      - medium
