@@ -26,7 +26,7 @@ the stage splits that followed them (records in [runs/](runs/)).
 |---|---|---|---|---|
 | Symbol rate, full rate | >= 166.6 Msymbol/s | 166.67 Msymbol/s | met | sign-off bench, `test=workload` |
 | Bench runs | all pass | 12 of 12 | met | `make bench` |
-| Mutants | 85% of 30, 70% of 20 control | 26 of 30, 19 of 20 | met | `make mutants` |
+| Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | met | `make mutants` |
 | Rate switches | 200 each way, phases >= 6.0 ns, switch within 8 clk_lo cycles | 200 each way, 6.000 ns, 52.4 ns | met | `make rate-switch` |
 | Four-state reset | no unknown control output | 0 of 756 checks | met | `make reset-x` |
 | Setup at ss, full mode | no violation (placement gate: WNS >= -0.6 ns) | -4.04 ns placed before repair, -0.692 ns after the clock tree and repair | open | runs 04, 06 |
