@@ -1,0 +1,81 @@
+Runs
+====
+
+Each run that decided something has a record here. Figures are at ss_100C_1v60 in full mode unless a record says
+otherwise. A dash means the stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - 01 synthesis mapping
+     - ``b909e7c``
+     - synthesis, unplaced check
+     - -2.64 (speed script)
+     - -178
+     - -
+     - -
+     - -
+     - 1.07 (before scan)
+   * - 02 DR-06 model run
+     - ``3f0627d``
+     - model only
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - 03 floorplan check
+     - ``5a37ef2``
+     - stitched global placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.07
+   * - 04 first placement
+     - ``5a37ef2``
+     - detailed placement
+     - -4.04
+     - -3,043
+     - -
+     - -
+     - -
+     - 1.238
+   * - 05 power estimate
+     - ``5a37ef2`` netlist
+     - detailed placement
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 1.238
+   * - 06 clock tree and global route
+     - ``5a37ef2``
+     - global route (failed, congestion)
+     - -0.692
+     - -19.3
+     - +0.050
+     - 27
+     - -
+     - about 1.25
+   * - 07 second placement
+     - ``7c92266``
+     - detailed placement
+     - -5.70
+     - -1,156
+     - -
+     - -
+     - -
+     - 1.239
