@@ -69,7 +69,7 @@ otherwise. A dash means the stage was not reached.
      - +0.050
      - 27
      - -
-     - about 1.25
+     - not measured
    * - 07 second placement
      - ``7c92266``
      - detailed placement

@@ -29,7 +29,7 @@ the stage splits that followed them (records in [runs/](runs/)).
 | Mutants | 85% of 30, 70% of 20 control | 27 of 30, 18 of 20 | met | `make mutants` |
 | Rate switches | 200 each way, phases >= 6.0 ns, switch within 8 clk_lo cycles | 200 each way, 6.000 ns, 52.4 ns | met | `make rate-switch` |
 | Four-state reset | no unknown control output | 0 of 756 checks | met | `make reset-x` |
-| Setup at ss, full mode | no violation (placement gate: WNS >= -0.6 ns) | -4.04 ns placed before repair, -0.692 ns after the clock tree and repair | open | runs 04, 06 |
+| Setup at ss, full mode | no violation (placement gate: WNS >= -0.6 ns) | -4.04 ns placed before repair, -0.692 ns after the clock tree and repair; -5.70 ns (TNS -1,156 ns) before repair at the current RTL | open | runs 04, 06, 07 |
 | Hold at ss and ff | no violation | repaired in the flow to +0.05 ns; not measured per corner | open | run 06 |
 | Insertion delay | <= 3.2 ns | not measured | open | no script yet |
 | Skew, clk_rc and aclk | <= 0.6 ns | not measured | open | no script yet |
