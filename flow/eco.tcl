@@ -2,7 +2,7 @@
 # Environment: RESULTS (the input variant's results), IN (database), OUT (this round's results),
 # MODE, VIEWS (SRAM views), SPEF_SLOW, SPEF_TYP and SPEF_FAST (extracted from RESULTS), CORES
 # One session a mode. full and legacy repair slew and setup and write eco_MODE.odb; shift then
-# repairs hold in shift and capture mode and routes every net that the round changed.
+# repairs hold in shift and capture mode, buffers the ports and routes every signal net again.
 
 # Libraries by corner
 # tt is loaded beside ss and ff because shift-mode hold has missed at tt
@@ -87,11 +87,13 @@ report_tns -min
 set connections [eco_connections]
 
 # Cell state before this pass
-# Cells that the functional passes added or changed count as new here.
+# Cells that the functional passes added or resized count as new here. Cells
+# that they only connected to a new net keep their place: in run 11 all 1,234
+# were legalized again, one moved 213 um, and the router then stalled.
 foreach inst [$block getInsts] {
   set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-foreach name [eco_changed inst] {
+foreach name [eco_changed inst {new resized}] {
   unset -nocomplain before($name)
 }
 
@@ -193,6 +195,32 @@ foreach bterm [$block getBTerms] {
   eco_insert $net $port_buffer {} [list $bterm] port_buffer_[string map {[ _ ] ""} [$bterm getName]] $x $y
   utl::report "ECO: [$bterm getName] buffered, driven by $master"
 }
+
+# Input ports
+# Scan stitching also joined two chain heads (scan_in[6] and scan_in[7]) to
+# flops after the flow buffered the inputs. Any input with a load that is not
+# a buffer gets one at its pin; the clock pins have their clkbuf_8 already.
+foreach bterm [$block getBTerms] {
+  if { [$bterm getIoType] ne "INPUT" } {
+    continue
+  }
+  set net [$bterm getNet]
+  if { $net eq "NULL" } {
+    continue
+  }
+  set bare {}
+  foreach iterm [$net getITerms] {
+    if { ![string match sky130_fd_sc_hd__*buf_* [[[$iterm getInst] getMaster] getName]] } {
+      lappend bare $iterm
+    }
+  }
+  if { [llength $bare] == 0 } {
+    continue
+  }
+  lassign [$bterm getFirstPinLocation] found x y
+  eco_insert $net $port_buffer [$net getITerms] {} port_buffer_[string map {[ _ ] ""} [$bterm getName]] $x $y
+  utl::report "ECO: [$bterm getName] buffered, [llength $bare] of its loads were not buffers"
+}
 eco_refresh $connections
 
 # Hold in shift mode, where one scan_clk edge reaches both roots
@@ -240,58 +268,32 @@ foreach line [lrange $added 0 20] {
   utl::report "  $line"
 }
 
-# Wires of every net whose pins changed or moved, and of the cells beside them
-# In run 11 the router stopped on pins without an access point next to new
-# cells (DRT-1231) on nets the round had not touched, so the nets of every
-# cell within 2 um of a new, moved or resized one are routed again too.
-set touched 0
-set changed {}
-set bucket_size 20000
+# Every signal wire is routed again from its guide
+# Routing only the changed nets and their neighbours over the old wires of
+# run 11 stopped twice on pins without an access point (DRT-1231) on nets the
+# round had not touched, and then stalled at 2,423 and 4,186 violations
+# (shorts, most on met1 and met2). The old wires are destroyed, the guides
+# kept: unchanged nets keep the base layout's global route, and the router
+# starts as the flow's route stage did, which ended with none.
+set changed 0
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] } {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend cells_at [list [$box yMin] [expr { [$box xMin] / $bucket_size }]] $inst
   set name [$inst getName]
   if { ![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] [$inst getLocation]] } {
-    lappend changed $inst
+    incr changed
   }
 }
-set margin 2000
-set reroute [dict create]
-foreach inst $changed {
-  dict set reroute $inst 1
-  set box [$inst getBBox]
-  set low [expr { ([$box xMin] - $margin) / $bucket_size }]
-  set high [expr { ([$box xMax] + $margin) / $bucket_size }]
-  for { set column $low } { $column <= $high } { incr column } {
-    set key [list [$box yMin] $column]
-    if { ![dict exists $cells_at $key] } {
-      continue
-    }
-    foreach other [dict get $cells_at $key] {
-      set other_box [$other getBBox]
-      if { [$other_box xMax] >= [$box xMin] - $margin && [$other_box xMin] <= [$box xMax] + $margin } {
-        dict set reroute $other 1
-      }
-    }
+set touched 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+    incr touched
   }
 }
-utl::report "ECO: [llength $changed] cells new, moved or resized, [dict size $reroute] with their neighbours"
-foreach inst [dict keys $reroute] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net eq "NULL" || [$net isSpecial] } {
-      continue
-    }
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
-  }
-}
+utl::report "ECO: $changed cells new, moved or resized; wires of all $touched routed nets destroyed"
 
 # The functional passes changed these nets in sessions of their own, so the
 # incremental router has not seen them: one pin of each is connected again.
@@ -300,18 +302,12 @@ foreach name [eco_changed net] {
   if { $net eq "NULL" } {
     continue
   }
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-    incr touched
-  }
   set iterm [lindex [$net getITerms] 0]
   if { $iterm ne "" } {
     $iterm disconnect
     $iterm connect $net
   }
 }
-utl::report "ECO: wires of $touched nets destroyed"
 
 global_route -end_incremental
 

@@ -6,7 +6,9 @@ proc eco_sta_name { name } {
 }
 
 # Changes made by earlier passes of this round
-proc eco_changed { kind } {
+# kind is inst or net; an instance line also says how it changed (new,
+# resized, reconnected or removed), and how filters on that.
+proc eco_changed { kind {how {}} } {
   set path $::env(OUT)/eco_changes.txt
   if { ![file exists $path] } {
     return {}
@@ -14,9 +16,13 @@ proc eco_changed { kind } {
   set names {}
   set file [open $path]
   foreach line [split [read $file] "\n"] {
-    if { [lindex $line 0] eq $kind } {
-      dict set names [lindex $line 1] 1
+    if { [lindex $line 0] ne $kind } {
+      continue
     }
+    if { [llength $how] && [lindex $line 2] ni $how } {
+      continue
+    }
+    dict set names [lindex $line 1] 1
   }
   close $file
   return [dict keys $names]
@@ -67,7 +73,13 @@ proc eco_changes { before } {
     if { [dict exists $before $name] && [dict get $before $name] eq $state } {
       continue
     }
-    lappend insts $name
+    if { ![dict exists $before $name] } {
+      lappend insts $name new
+    } elseif { [lindex [dict get $before $name] 0] ne [lindex $state 0] } {
+      lappend insts $name resized
+    } else {
+      lappend insts $name reconnected
+    }
     foreach {pin net} [lindex $state 1] {
       dict set nets $net 1
     }
@@ -79,7 +91,7 @@ proc eco_changes { before } {
   }
   dict for {name state} $before {
     if { ![dict exists $after $name] } {
-      lappend insts $name
+      lappend insts $name removed
       foreach {pin net} [lindex $state 1] {
         dict set nets $net 1
       }
@@ -100,14 +112,16 @@ proc eco_refresh { before } {
 proc eco_record_changes { before } {
   lassign [eco_changes $before] insts nets
   set file [open $::env(OUT)/eco_changes.txt a]
-  foreach name $insts {
-    puts $file [list inst $name]
+  set counts [dict create new 0 resized 0 reconnected 0 removed 0]
+  foreach {name how} $insts {
+    puts $file [list inst $name $how]
+    dict incr counts $how
   }
   foreach name $nets {
     puts $file [list net $name]
   }
   close $file
-  utl::report "ECO: this pass changed [llength $insts] instances and [llength $nets] nets"
+  utl::report "ECO: this pass changed [expr { [llength $insts] / 2 }] instances ($counts) and [llength $nets] nets"
 }
 
 # Pins over their slew limit at any corner
