@@ -199,7 +199,9 @@ foreach bterm [$block getBTerms] {
 # Input ports
 # Scan stitching also joined two chain heads (scan_in[6] and scan_in[7]) to
 # flops after the flow buffered the inputs. Any input with a load that is not
-# a buffer gets one at its pin; the clock pins have their clkbuf_8 already.
+# a buffer, a hold delay cell or an antenna diode gets a buffer at its pin;
+# the clock pins have their clkbuf_8 already. (The first try of this step
+# took the flow's hold delay cells on the AXI inputs for logic.)
 foreach bterm [$block getBTerms] {
   if { [$bterm getIoType] ne "INPUT" } {
     continue
@@ -210,7 +212,7 @@ foreach bterm [$block getBTerms] {
   }
   set bare {}
   foreach iterm [$net getITerms] {
-    if { ![string match sky130_fd_sc_hd__*buf_* [[[$iterm getInst] getMaster] getName]] } {
+    if { ![regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal|clkdlybuf|dlybuf|diode)} [[[$iterm getInst] getMaster] getName]] } {
       lappend bare $iterm
     }
   }
