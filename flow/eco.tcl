@@ -434,5 +434,7 @@ check_antennas
 
 filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
 source flow/connect_supplies.tcl
+source flow/port_net_names.tcl
+port_net_names
 write_db $::env(OUT)/6_1_fill.odb
 file copy -force $::env(RESULTS)/6_1_fill.sdc $::env(OUT)/6_1_fill.sdc
