@@ -38,6 +38,10 @@ set ::clock_tree_built 1
 read_sdc constraints/$::env(MODE).sdc
 
 if { $::env(MODE) in {full legacy} } {
+  # Slew is repaired to 0.45 ns: in run 12 the routing of every net again
+  # took 201 pins at ss over the 0.5 ns limit where this session had seen one.
+  set slew_limit 0.45
+  set_max_transition $slew_limit [current_design]
   report_worst_slack -max
   report_tns
   set connections [eco_connections]
@@ -65,7 +69,12 @@ if { $::env(MODE) in {full legacy} } {
   }
   repair_design -verbose
   read_sdc constraints/$::env(MODE).sdc
+  set_max_transition $slew_limit [current_design]
   eco_repair_slew
+  eco_refresh $connections
+
+  # SRAM outputs over their capacitance limit
+  eco_repair_macro_loads
   eco_refresh $connections
 
   # Setup

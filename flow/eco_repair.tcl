@@ -208,6 +208,14 @@ proc eco_split_clock_nets {} {
     set net [[sta::sta_to_db_pin $pin] getNet]
     dict set nets [$net getName] $net
   }
+  # and those over the clock slew limit at the typical corner
+  foreach name [eco_clock_slew_nets] {
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 57 "ECO: clock net $name is not in the block."
+    }
+    dict set nets $name $net
+  }
   set count 0
   dict for {name net} $nets {
     set driver [eco_driver $net]
@@ -359,4 +367,62 @@ proc eco_repair_slew {} {
     }
   }
   utl::report "ECO: slew repair resized $resized drivers and inserted $inserted buffers"
+}
+
+# Macro outputs over their capacitance limit
+# repair_design leaves the SRAMs' dout1 pins alone, whose views allow
+# 27.56 fF and whose read data run up to 55 fF of wire to the timing loop
+# (runs 11 and 12). Each gets a buffer at the pin, which takes all its loads.
+proc eco_repair_macro_loads {} {
+  set block [ord::get_db_block]
+  set buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators -verbose
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach {line name} [regexp -all -inline -line {^Pin (\S+) } $text] {
+    dict set pins $name 1
+  }
+  if { [dict size $pins] == 0 && [string match *VIOLATED* $text] } {
+    utl::error FLW 55 "ECO: capacitance report not understood."
+  }
+  set count 0
+  foreach name [dict keys $pins] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" } {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if { ![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal] } {
+      continue
+    }
+    set net [$iterm getNet]
+    set loads {}
+    foreach other [$net getITerms] {
+      if { [$other isInputSignal] } {
+        lappend loads $other
+      }
+    }
+    set ports {}
+    foreach bterm [$net getBTerms] {
+      lappend ports $bterm
+    }
+    lassign [eco_pin_location $iterm] x y
+    set inst [eco_insert $net $buffer $loads $ports eco_macro_buffer_$count $x $y]
+    incr count
+    utl::report [format "ECO: %s buffered at the pin for %d loads" $name [expr { [llength $loads] + [llength $ports] }]]
+  }
+  utl::report "ECO: $count macro outputs buffered"
+}
+
+# Clock nets named by the typical-corner check (flow/eco_clock_slew.tcl)
+proc eco_clock_slew_nets {} {
+  set path $::env(OUT)/eco_clock_nets.txt
+  if { ![file exists $path] } {
+    utl::error FLW 56 "ECO: $path is missing; flow/eco_clock_slew.tcl runs first."
+  }
+  set file [open $path]
+  set names [lsearch -all -inline -not [split [read $file] "\n"] {}]
+  close $file
+  return $names
 }

@@ -66,7 +66,8 @@ $(ECO_SPEFS) &: $(ECO_INPUT)/6_final.odb
 # The base layout comes from the flow; an earlier variant must exist already.
 eco: $(if $(filter base,$(ECO_FROM)),final) $(FLOW_VIEW_FILES) $(ECO_SPEFS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
-	rm -f $(ECO_RESULTS)/eco_changes.txt
+	rm -f $(ECO_RESULTS)/eco_changes.txt $(ECO_RESULTS)/eco_clock_nets.txt
+	$(ECO_ENV) IN=$(ECO_INPUT)/6_final.odb openroad -exit -log $(ECO_LOGS)/eco_clock_slew.log flow/eco_clock_slew.tcl
 	$(ECO_ENV) MODE=full IN=$(ECO_INPUT)/6_final.odb openroad -exit -log $(ECO_LOGS)/eco_full.log flow/eco.tcl
 	$(ECO_ENV) MODE=legacy IN=$(ECO_RESULTS)/eco_full.odb openroad -exit -log $(ECO_LOGS)/eco_legacy.log flow/eco.tcl
 	$(ECO_ENV) MODE=shift IN=$(ECO_RESULTS)/eco_legacy.odb openroad -exit -log $(ECO_LOGS)/eco_shift.log flow/eco.tcl
