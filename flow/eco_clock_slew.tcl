@@ -7,6 +7,9 @@
 # 140 ps (10 ps kept for the new routing) in OUT/eco_clock_nets.txt, which the
 # full-mode session splits (eco_split_clock_nets in flow/eco_repair.tcl).
 set limit 0.140
+proc eco_sta_name { name } {
+  return [string map {\\ ""} $name]
+}
 read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 foreach view [glob $::env(VIEWS)/*.lib] {
   read_liberty $view
@@ -15,33 +18,47 @@ read_db $::env(IN)
 read_spef $::env(SPEF_TYP)
 set ::clock_tree_built 1
 set nets {}
-foreach mode {full legacy shift} {
-  read_sdc constraints/$mode.sdc
-  set_max_transition $limit -clock_path [all_clocks]
-  sta::redirect_string_begin
-  report_check_types -max_slew -violators -verbose
-  set text [sta::redirect_string_end]
-  set count 0
-  foreach {line name} [regexp -all -inline -line {^Pin (\S+) [\^v]} $text] {
-    set pin [get_pins -quiet $name]
-    if { $pin eq "" || ![sta::is_clock $pin] } {
-      continue
+# Clock pins: pins whose LEF use is CLOCK (register and SRAM clocks, clock
+# gates); the typical corner alone is loaded, so slew_max is its figure. A
+# limit set by set_max_transition -clock_path was not applied to these pins
+# (the first try of this script saw none of them), hence the loop.
+set clock_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+      lappend clock_pins $iterm
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    if { ![$iterm isInputSignal] } {
+  }
+}
+if { [llength $clock_pins] < 26000 } {
+  utl::error FLW 58 "Clock slew: only [llength $clock_pins] clock pins found."
+}
+# Full mode only: a second mode's constraints can't be read over the first
+# (their input delays with a reference pin), and below the muxes each pin's
+# slew is its leaf net's in every mode (run 12's sign-off: the same 150.19 ps
+# pin in all three).
+foreach mode {full} {
+  read_sdc constraints/$mode.sdc
+  set count 0
+  set worst 0.0
+  foreach iterm $clock_pins {
+    set name [eco_sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+    set slew [get_property [get_pins $name] slew_max]
+    if { $slew > $worst } {
+      set worst $slew
+    }
+    if { $slew <= $limit } {
       continue
     }
     set net [$iterm getNet]
     if { ![dict exists $nets [$net getName]] } {
-      utl::report [format "Clock slew: %s %.3f ns at tt on %s" $name [get_property $pin slew_max] [$net getName]]
+      utl::report [format "Clock slew: %s %.3f ns at tt on %s" $name $slew [$net getName]]
     }
     dict set nets [$net getName] 1
     incr count
   }
-  if { $count == 0 && [string match *VIOLATED* $text] } {
-    utl::error FLW 58 "Clock slew: report not understood."
-  }
-  utl::report "Clock slew: $mode mode, $count clock pins over $limit ns at tt"
+  utl::report [format "Clock slew: %s mode, %d of %d clock pins over %.3f ns at tt, worst %.3f ns" \
+    $mode $count [llength $clock_pins] $limit $worst]
 }
 set file [open $::env(OUT)/eco_clock_nets.txt w]
 foreach name [dict keys $nets] {
