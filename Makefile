@@ -66,25 +66,25 @@ check-floorplan: gplace
 
 # Whole sign-off from a clean build: layout to GDS, the project's own checks,
 # then every group of signoff
-signoff: eco scan-shift clock-metrics capture-hold sim
-	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS) --config flow/config.mk --placed 6_final.odb
+signoff: eco-rounds scan-shift clock-metrics capture-hold sim
+	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS) --config flow/config.mk --placed $(ECO_FINAL_RESULTS)/6_final.odb
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/walvis_rch -j $(SIGNOFF_CORES)
 
-scan-shift: eco
-	bash tests/scan/run.sh $(ECO_RESULTS)/6_final.v
+scan-shift: eco-rounds
+	bash tests/scan/run.sh $(ECO_FINAL_RESULTS)/6_final.v
 
 # The own timing checks read sign-off's extraction of the final layout.
 FINAL_PARASITICS := build/signoff/final_parasitics/parasitics
 FINAL_SPEF := SPEF_SLOW=$(FINAL_PARASITICS)/ss_100C_1v60.spef SPEF_FAST=$(FINAL_PARASITICS)/ff_n40C_1v95.spef
 
-$(FINAL_PARASITICS)/ss_100C_1v60.spef: eco
+$(FINAL_PARASITICS)/ss_100C_1v60.spef: eco-rounds
 	signoff run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/final_parasitics -j $(SIGNOFF_CORES)
 
 clock-metrics: $(FINAL_PARASITICS)/ss_100C_1v60.spef
-	$(FINAL_SPEF) bash scripts/clock_metrics.sh $(ECO_RESULTS)/6_final.odb build/clock_metrics
+	$(FINAL_SPEF) bash scripts/clock_metrics.sh $(ECO_FINAL_RESULTS)/6_final.odb build/clock_metrics
 
 capture-hold: $(FINAL_PARASITICS)/ss_100C_1v60.spef
-	$(FINAL_SPEF) bash scripts/capture_hold.sh $(ECO_RESULTS)/6_final.odb build/capture_hold
+	$(FINAL_SPEF) bash scripts/capture_hold.sh $(ECO_FINAL_RESULTS)/6_final.odb build/capture_hold
 
 clean:
 	rm -rf build/flow build/signoff build/unit

@@ -50,7 +50,7 @@ if { $::env(MODE) in {full legacy} } {
   # repair_design passes over clock nets. A trunk buffer whose net is over
   # the limit is cloned from its own input and the clone takes the half of
   # the loads on its side, so both halves keep the same number of stages.
-  eco_split_clock_nets
+  eco_step eco_split_clock_nets
   eco_refresh $connections
 
   # Slew and capacitance
@@ -70,11 +70,11 @@ if { $::env(MODE) in {full legacy} } {
   repair_design -verbose
   read_sdc constraints/$::env(MODE).sdc
   set_max_transition $slew_limit [current_design]
-  eco_repair_slew
+  eco_step eco_repair_slew
   eco_refresh $connections
 
   # SRAM outputs over their capacitance limit
-  eco_repair_macro_loads
+  eco_step eco_repair_macro_loads
   eco_refresh $connections
 
   # Setup

@@ -5,6 +5,15 @@ proc eco_sta_name { name } {
   return [string map {\\ ""} $name]
 }
 
+# A step whose error is reported with its Tcl stack (the session's own
+# message names only the line of the caller)
+proc eco_step { command } {
+  if { [catch { uplevel 1 $command } message] } {
+    utl::report "ECO: $command stopped: $::errorInfo"
+    error $message
+  }
+}
+
 # Changes made by earlier passes of this round
 # kind is inst or net; an instance line also says how it changed (new,
 # resized, reconnected or removed), and how filters on that.
@@ -183,6 +192,27 @@ proc eco_insert { net master iterms bterms name x y } {
   return $inst
 }
 
+# The block's net on a timer pin
+# In run 12's second round a slew violator's name led to no net of the block
+# ("invalid command name NULL" in the slew pass), so such a pin is named in a
+# warning and left to sign-off, which lists it if it is still over.
+proc eco_pin_net { pin name } {
+  if { [llength $pin] != 1 } {
+    utl::warn FLW 59 "ECO: $name matches [llength $pin] pins, left as it is"
+    return NULL
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm eq "NULL" || $iterm eq "" } {
+    utl::warn FLW 59 "ECO: $name has no pin in the block, left as it is"
+    return NULL
+  }
+  set net [$iterm getNet]
+  if { $net eq "NULL" } {
+    utl::warn FLW 59 "ECO: $name is on no net, left as it is"
+  }
+  return $net
+}
+
 proc eco_driver { net } {
   foreach iterm [$net getITerms] {
     if { [$iterm isOutputSignal] } {
@@ -205,8 +235,10 @@ proc eco_split_clock_nets {} {
     if { $pin eq "" || ![sta::is_clock $pin] || [$pin is_top_level_port] } {
       continue
     }
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    dict set nets [$net getName] $net
+    set net [eco_pin_net $pin $name]
+    if { $net ne "NULL" } {
+      dict set nets [$net getName] $net
+    }
   }
   # and those over the clock slew limit at the typical corner
   foreach name [eco_clock_slew_nets] {
@@ -292,8 +324,10 @@ proc eco_repair_slew {} {
       if { [sta::is_clock $pin] } {
         continue
       }
-      set net [[sta::sta_to_db_pin $pin] getNet]
-      dict set nets [$net getName] $net
+      set net [eco_pin_net $pin $name]
+      if { $net ne "NULL" } {
+        dict set nets [$net getName] $net
+      }
     }
     if { [dict size $nets] == 0 } {
       break

@@ -13,7 +13,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	SRAM_VIEWS=$(FLOW_VIEWS) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan gplace place cts groute route final eco views clean-synth clean-floorplan clean-place clean-groute clean-route
+.PHONY: synth floorplan gplace place cts groute route final eco eco-rounds views clean-synth clean-floorplan clean-place clean-groute clean-route
 
 $(FLOW_VIEW_FILES) &: flow/views.sh
 	sh flow/views.sh $(FLOW_VIEWS)
@@ -73,11 +73,20 @@ eco: $(if $(filter base,$(ECO_FROM)),final) $(FLOW_VIEW_FILES) $(ECO_SPEFS)
 	$(ECO_ENV) MODE=shift IN=$(ECO_RESULTS)/eco_legacy.odb openroad -exit -log $(ECO_LOGS)/eco_shift.log flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# The signed-off layout: round one repairs the base layout, round two what
+# round one's routing left (run 12), each against the extraction of its input.
+ECO_FINAL := eco2
+ECO_FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/walvis_rch/$(ECO_FINAL)
+
+eco-rounds:
+	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_VARIANT=eco
+	$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=$(ECO_FINAL)
+
 # Hand-off views: GDS, LEF, netlist, Liberty and SPEF a corner, SDC a mode
 HANDOFF = build/views
-HANDOFF_ENV = RESULTS=$(ECO_RESULTS) VIEWS=$(FLOW_VIEWS) OUT=$(HANDOFF)
+HANDOFF_ENV = RESULTS=$(ECO_FINAL_RESULTS) VIEWS=$(FLOW_VIEWS) OUT=$(HANDOFF)
 
-views: eco
+views: eco-rounds
 	$(HANDOFF_ENV) CORNER=slow openroad -exit -threads $(FLOW_CORES) flow/handoff.tcl
 	$(HANDOFF_ENV) CORNER=fast openroad -exit -threads $(FLOW_CORES) flow/handoff.tcl
 	for mode in full legacy shift; do \

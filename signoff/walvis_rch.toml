@@ -3,10 +3,11 @@ include = "signoff/walvis_rch.limits.toml"
 design = "design.json"
 patience = 4
 
-# The signed-off layout is the ECO round's (variant eco); the flow extracts
-# the base layout with -D variant=base before that round.
+# The signed-off layout is the second ECO round's (variant eco2); the flow
+# extracts the base layout (-D variant=base) and the first round's
+# (-D variant=eco) before each round.
 [vars]
-variant = "eco"
+variant = "eco2"
 
 [files]
 synth = "build/flow/results/sky130hd/walvis_rch/base/1_2_yosys.v"
