@@ -6,10 +6,11 @@ proc eco_sta_name { name } {
 }
 
 # A step whose error is reported with its Tcl stack (the session's own
-# message names only the line of the caller)
+# message names only the line of the caller). The stack goes out by puts:
+# the logger takes braces in a message for a format string.
 proc eco_step { command } {
   if { [catch { uplevel 1 $command } message] } {
-    utl::report "ECO: $command stopped: $::errorInfo"
+    puts "ECO: $command stopped: $::errorInfo"
     error $message
   }
 }
