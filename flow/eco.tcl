@@ -347,7 +347,7 @@ if { [llength $unrouted] } {
   utl::report "ECO: [llength $unrouted] nets without guides, routed again: [lmap net [lrange $unrouted 0 9] { $net getName }]"
   global_route -start_incremental
   foreach net $unrouted {
-    set fresh [odb::dbNet_create $block [$net getName]_eco]
+    set fresh [odb::dbNet_create $block [eco_free_net_name [$net getName]_eco]]
     $fresh setSigType [$net getSigType]
     foreach iterm [$net getITerms] {
       $iterm disconnect
@@ -408,7 +408,7 @@ proc eco_detailed_route { route_args } {
     if { [llength $bare] } {
       global_route -start_incremental
       foreach net $bare {
-        set fresh [odb::dbNet_create $block [$net getName]_eco]
+        set fresh [odb::dbNet_create $block [eco_free_net_name [$net getName]_eco]]
         $fresh setSigType [$net getSigType]
         foreach iterm [$net getITerms] {
           $iterm disconnect

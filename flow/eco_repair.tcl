@@ -174,6 +174,13 @@ proc eco_estimate { names } {
 # A new cell between a net and some of its loads
 proc eco_insert { net master iterms bterms name x y } {
   set block [ord::get_db_block]
+  # A later round finds the names of an earlier one taken (run 12's second
+  # round stopped on eco_slew_buffer_0), so a number is appended.
+  set base $name
+  set count 1
+  while { [$block findInst $name] ne "NULL" || [$block findNet ${name}_net] ne "NULL" } {
+    set name ${base}_[incr count]
+  }
   set inst [odb::dbInst_create $block $master $name]
   set out [odb::dbNet_create $block ${name}_net]
   $out setSigType [$net getSigType]
@@ -212,6 +219,17 @@ proc eco_pin_net { pin name } {
     utl::warn FLW 59 "ECO: $name is on no net, left as it is"
   }
   return $net
+}
+
+# A net name that is not taken yet
+proc eco_free_net_name { name } {
+  set block [ord::get_db_block]
+  set base $name
+  set count 1
+  while { [$block findNet $name] ne "NULL" } {
+    set name ${base}_[incr count]
+  }
+  return $name
 }
 
 proc eco_driver { net } {
