@@ -320,7 +320,19 @@ foreach name [eco_changed net] {
   }
 }
 
-global_route -end_incremental
+# The incremental router reroutes only the changed nets. After run 12's
+# second round (1,233 cells new, moved or resized, 5,414 nets) it stopped over
+# capacity (GRT-0232); the whole block is then routed globally again, as the
+# flow's global route stage does it.
+if { [catch { global_route -end_incremental } message] } {
+  if { ![string match *GRT-0232* $message] } {
+    error $message
+  }
+  utl::report "ECO: incremental global route over capacity ($message); the whole block is routed globally again"
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+    -congestion_report_file $::env(OUT)/eco_congestion.rpt
+}
 
 # Nets left without a route
 # A net that an earlier session made can get no guides from the incremental
