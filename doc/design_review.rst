@@ -55,8 +55,9 @@ First review
      - First clock tree at ss, insertion script per clock pin and mode.
      - fails: 10.7 ns at ss with the stock tree (run 08), 4.33 ns routed with the roots placed and separated (run 09),
        4.47 ns at ss and 1.64 ns at ff routed with the gate folded, a met4 trunk under a double-width rule and the
-       trees balanced (run 11). The tree builder's six buffer levels alone take 2.3 ns at ss. clk_rc skew, 1.03 ns in
-       run 09, is 0.51 ns in run 11 and meets its 0.6 ns.
+       trees balanced (run 11), 4.43 ns after run 12's ECO round. The tree builder's six buffer levels alone take
+       2.3 ns at ss. clk_rc skew, 1.03 ns in run 09, is 0.51 ns in run 11 and 0.575 ns in run 12, and meets its
+       0.6 ns.
    * - DR-05
      - A centred mid-south gap left only 84 um for about 140 um of pins, the muxes and the trunk.
      - high
@@ -96,7 +97,8 @@ First review
      - Grid sized for 48 mW of SRAMs and at least 100 mW of logic.
      - Power of the first netlist on the workload, and early IR on the placed design.
      - holds: static drop 1.36% on VDD and 1.28% on VSS at the workload's power, fed at the met5 strap ends (run 09),
-       1.37% at 297.8 mW (run 11); the estimate of run 05 had 153 mA a rail against 85 mA
+       1.37% at 297.8 mW (run 11), 1.37% at 298.1 mW (run 12); the estimate of run 05 had 153 mA a rail against
+       85 mA
    * - DR-10
      - Several port-1 pins do not face the logic, and the row ends had no channels.
      - medium
@@ -118,7 +120,8 @@ First review
      - Kept as a ceiling against runaway synthesis. The size target is the placed instance count against 37,000.
      - First synthesis and placement counts.
      - over the estimate: 78,031 synthesized cells at EQ_TAPS = 4 (run 01), 87,978 placed cells and 52,350 taps after
-       the clock tree (run 09), 91,203 cells and 52,036 taps routed (run 11); listed as pending
+       the clock tree (run 09), 91,203 cells and 52,036 taps routed (run 11), 91,520 cells after the ECO round (run
+       12); listed as pending
    * - Id
      - Failing case
      - Severity
@@ -170,7 +173,7 @@ First review
      - A capture-mode hold check (``test_mode`` = 1, ``scan_en`` = 0, scan_clk on both roots, no crossing exceptions)
        at both corners, with delay cells on the crossings that fail.
      - Capture-mode hold analysis on the routed design.
-     - fails: the flow's clock balance now puts the aclk tree within 0.25 ns of clk_rc, and on run 11's base layout,
-       before any ECO round, capture-mode hold is -0.209 ns at ss and -0.081 ns at ff on 21 endpoints (AXI inputs
-       into aclk flops, the rc_ready synchronizer). Run 09 read +0.013 ns at ss and -0.074 ns at ff after its ECO
-       round, -1.733 ns at ss before it
+     - holds: on run 12's layout after the ECO round, capture-mode hold is +0.233 ns at ss and +0.020 ns at ff
+       (project's capture-hold script with sign-off's extraction). Run 11's base layout, before any ECO round, read
+       -0.209 ns at ss and -0.081 ns at ff on 21 endpoints (AXI inputs into aclk flops, the rc_ready synchronizer);
+       the round's shift-mode hold repair mends the same paths
