@@ -71,6 +71,7 @@ eco: $(if $(filter base,$(ECO_FROM)),final) $(FLOW_VIEW_FILES) $(ECO_SPEFS)
 	$(ECO_ENV) MODE=full IN=$(ECO_INPUT)/6_final.odb openroad -exit -log $(ECO_LOGS)/eco_full.log flow/eco.tcl
 	$(ECO_ENV) MODE=legacy IN=$(ECO_RESULTS)/eco_full.odb openroad -exit -log $(ECO_LOGS)/eco_legacy.log flow/eco.tcl
 	$(ECO_ENV) MODE=shift IN=$(ECO_RESULTS)/eco_legacy.odb openroad -exit -log $(ECO_LOGS)/eco_shift.log flow/eco.tcl
+	$(ECO_ENV) MODE=route IN=$(ECO_RESULTS)/eco_grt.odb openroad -exit -log $(ECO_LOGS)/eco_route.log flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # The signed-off layout: round one repairs the base layout, round two what
