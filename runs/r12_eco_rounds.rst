@@ -86,9 +86,14 @@ that found it (now printed). In the run that finished:
   routed the whole block globally again, as the flow's stage does: no overflow on any layer (met1 36.4%, met2
   28.5%, met3 24.7%, met4 7.4% of capacity).
 - Detailed route: 45,806, 17,020, 15,122, 1,437, 108, 12, 0 violations (7 iterations). The new global route gave 160
-  antenna violations, repaired with 524 diodes; the detailed route after that repair began again with every net (66,131 violations
-  at 70% of its first iteration, where round one's second pass began at 286) and was still running when this
-  record was written.
+  antenna violations, repaired with 524 diodes. The antenna repair then routed all 85,894 nets globally again (GRT-0009, with the
+  non-default rule taken off three clock trunks to relieve congestion, GRT-0273), so the detailed router began
+  again over the existing wires at 149,763 violations after its first iteration, where round one's second pass
+  began at 286. The run was stopped there. In round one, and in the flow's route stage, antenna repair rerouted
+  only the diodes' nets; what differs is the global route of the whole block in the same session. Detailed
+  routing now runs in a session of its own from the shift session's database (``eco_grt.odb``), as the flow's
+  route stage starts from its global route (commit ``b92c59a``), and round two was started again from its
+  legacy-mode database with that change.
 
 So no layout of round two has been signed off yet, and the figures of the README and ``runs/signoff.csv`` are those of
 round one.
@@ -131,5 +136,8 @@ The round's layout has 91,520 cells (3,827 antenna diodes) and 52,036 taps.
 
 .. image:: r12_layout.png
 
-Not run: the hand-off views (``make views``), and the floorplan check on this layout (run 11's base layout passed it;
-the round moves no macro or port).
+The hand-off views of round one's layout were written by the commands of ``make views`` (``flow/handoff.tcl`` at
+slow and at fast, one session a corner, and ``flow/handoff_sdc.tcl`` a mode) into a folder of their own: GDS, LEF,
+netlist, Liberty and SPEF at slow and fast, SDC of full, legacy and shift mode. They were not read back or checked.
+
+Not run: the floorplan check on this layout (run 11's base layout passed it; the round moves no macro or port).

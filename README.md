@@ -19,8 +19,7 @@ passes (setup +0.023 ns, hold +0.041 ns), and the verdict is open on slew (201 p
 one clock pin 0.19 ps over its slew limit at tt (the run read FAIL only on the pending row of hold, which it showed
 obsolete and which is now removed). The clock insertion target is missed after three tree structures. A second ECO
 round that repairs the slew and clock items is built into the flow (`make eco-rounds`, variant `eco2`, which the
-configuration names), but its run had not finished routing when these figures were committed, so nothing of it is
-reported here (table below, [signoff/pending](signoff/pending) and [runs/r12](runs/r12_eco_rounds.rst)).
+configuration names), but its first complete run stopped in detailed routing, so nothing of it is reported here (table below, [signoff/pending](signoff/pending) and [runs/r12](runs/r12_eco_rounds.rst)).
 
 ## Targets and measured results
 
@@ -73,8 +72,9 @@ Open, each with its figure and cause in [signoff/pending](signoff/pending): slew
 output loads, one clock sink 0.19 ps over the clock slew limit at tt, the clock insertion target (4.43 ns against
 3.2 ns after three tree structures), and the size against the 37,000-instance estimate. The second ECO round
 (`make eco-rounds`) repairs slew to 0.45 ns, buffers the SRAM outputs and splits the clock net of that sink; its
-first run had not finished routing when these figures were committed, so the configuration's variant (`eco2`) has
-no sign-off yet. The hand-off views (`make views`) were not built for any layout. The sign-off record
+first complete run stopped in detailed routing (antenna repair had routed every net globally again, now avoided by
+a routing session of its own), so the configuration's variant (`eco2`) has no sign-off yet. The hand-off views were
+written for round one's layout by the commands of `make views`, and not checked further. The sign-off record
 (`runs/signoff.csv`) holds the figures of run 12's first round.
 
 Known weaknesses: two mutants survive the bench (the rate mux's side-a enable term stuck, the sample buffer's write
