@@ -74,14 +74,18 @@ eco: $(if $(filter base,$(ECO_FROM)),final) $(FLOW_VIEW_FILES) $(ECO_SPEFS)
 	$(ECO_ENV) MODE=route IN=$(ECO_RESULTS)/eco_grt.odb openroad -exit -log $(ECO_LOGS)/eco_route.log flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# The signed-off layout: round one repairs the base layout, round two what
-# round one's routing left (run 12), each against the extraction of its input.
-ECO_FINAL := eco2
+# The signed-off layout: round one repairs the base layout. A second round
+# (ECO_FINAL=eco2) repairs what round one's routing left, against round one's
+# extraction; in run 12 sign-off read it worse than round one (setup -0.195 ns,
+# 3 antenna nets, 266 slew pins), so the signed-off layout is round one's.
+ECO_FINAL ?= eco
 ECO_FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/walvis_rch/$(ECO_FINAL)
 
 eco-rounds:
 	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_VARIANT=eco
-	$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=$(ECO_FINAL)
+ifeq ($(ECO_FINAL),eco2)
+	$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2
+endif
 
 # Hand-off views: GDS, LEF, netlist, Liberty and SPEF a corner, SDC a mode
 HANDOFF = build/views

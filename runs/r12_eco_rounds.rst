@@ -95,8 +95,33 @@ that found it (now printed). In the run that finished:
   route stage starts from its global route (commit ``b92c59a``), and round two was started again from its
   legacy-mode database with that change.
 
-So no layout of round two has been signed off yet, and the figures of the README and ``runs/signoff.csv`` are those of
-round one.
+The rerun from round two's legacy-mode database (ECO of ``b92c59a``) routed: the same global route, detailed route
+45,806 to 0 in 7 iterations, then three antenna rounds (160 nets and 524 diodes, 11 nets and 90 diodes, 2 nets and
+13 diodes), each detailed route converging to 0 and rerouting only what the diodes changed. Three antenna nets were
+left after the last round (check_antennas). The layout has 92,468 cells (4,454 diodes) and 52,036 taps.
+
+Sign-off of round two (``--record`` into the worktree, 11 threads) read worse than round one in the checks that had
+finished when this record was written, 12 minutes in:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, equiv, grid, bench, gatesim, placement, coverage, crossings, parasitics,
+         macros, corners, power, mutants
+   FAIL  antenna      3 nets on met4 into u_engine0/u_loop_history/u_sram addr0 pins (ratio 9,411 against 8,873)
+   FAIL  slack        setup -0.195 ns at ss in full mode on 4 endpoints, u_engine0/u_equalizer/eq_track[0] to
+                      u_engine0/u_timing_loop/select_sign_older[1]
+   OPEN  electrical   slew 266 pins at ss (worst u_engine1/u_sample_buffer/u_sram/din0[30] 0.897 ns), 3 at tt;
+                      5 SRAM dout1 pins over 27.56 fF (u_engine1/u_byte_buffer/u_sram/dout1[4] 45.31 fF)
+
+The project's scan shift simulation passed on round two's netlist, and capture-mode hold passed (+0.288 ns at ss,
++0.026 ns at ff). The rest of that run (clocks, drc, lvs, rtl and others) was not waited for.
+
+Round two did not converge on the targets it was built for. Routing every net again changes every net's wire, so
+a round that repairs against its input's extraction is one step behind: the SRAM outputs that round two buffered
+met their limit, but other SRAM outputs and SRAM data inputs on long nets went over, and the split of the clock net
+of ``eq_track[0]`` moved that register's clock so that its own launch path missed setup. The figures of the README
+and ``runs/signoff.csv`` therefore stay those of round one, whose layout stays the signed-off one
+(``ECO_FINAL = eco``); ``make eco-rounds ECO_FINAL=eco2`` adds the second round.
 
 Round one's sign-off
 --------------------

@@ -3,11 +3,11 @@ include = "signoff/walvis_rch.limits.toml"
 design = "design.json"
 patience = 4
 
-# The signed-off layout is the second ECO round's (variant eco2); the flow
-# extracts the base layout (-D variant=base) and the first round's
-# (-D variant=eco) before each round.
+# The signed-off layout is the ECO round's (variant eco); the flow extracts
+# the base layout with -D variant=base before that round, and the round's
+# layout with -D variant=eco before a second round (variant eco2).
 [vars]
-variant = "eco2"
+variant = "eco"
 
 [files]
 synth = "build/flow/results/sky130hd/walvis_rch/base/1_2_yosys.v"

@@ -18,8 +18,9 @@ net again, and the whole sign-off has run on it in all three modes at every corn
 passes (setup +0.023 ns, hold +0.041 ns), and the verdict is open on slew (201 pins at ss, 5 SRAM output loads) and
 one clock pin 0.19 ps over its slew limit at tt (the run read FAIL only on the pending row of hold, which it showed
 obsolete and which is now removed). The clock insertion target is missed after three tree structures. A second ECO
-round that repairs the slew and clock items is built into the flow (`make eco-rounds`, variant `eco2`, which the
-configuration names), but its first complete run stopped in detailed routing, so nothing of it is reported here (table below, [signoff/pending](signoff/pending) and [runs/r12](runs/r12_eco_rounds.rst)).
+round aimed at the slew and clock items (`make eco-rounds ECO_FINAL=eco2`) routed, but sign-off read it worse
+(setup -0.195 ns, three antenna nets, 266 slew pins), so round one's layout stays the signed-off one (table below,
+[signoff/pending](signoff/pending) and [runs/r12](runs/r12_eco_rounds.rst)).
 
 ## Targets and measured results
 
@@ -70,17 +71,21 @@ RTL proof of the final netlist.
 
 Open, each with its figure and cause in [signoff/pending](signoff/pending): slew on 201 pins at ss and five SRAM
 output loads, one clock sink 0.19 ps over the clock slew limit at tt, the clock insertion target (4.43 ns against
-3.2 ns after three tree structures), and the size against the 37,000-instance estimate. The second ECO round
-(`make eco-rounds`) repairs slew to 0.45 ns, buffers the SRAM outputs and splits the clock net of that sink; its
-first complete run stopped in detailed routing (antenna repair had routed every net globally again, now avoided by
-a routing session of its own), so the configuration's variant (`eco2`) has no sign-off yet. The hand-off views were
-written for round one's layout by the commands of `make views`, and not checked further. The sign-off record
+3.2 ns after three tree structures), and the size against the 37,000-instance estimate. A second ECO round
+(`make eco-rounds ECO_FINAL=eco2`: slew to 0.45 ns, a buffer at each SRAM output, the clock net of that sink
+split) did not converge: routing every net again moved other pins over, and it lost setup and antenna cleanliness
+(run 12). The hand-off views were written for round one's layout by the commands of `make views`, and not checked
+further. The sign-off record
 (`runs/signoff.csv`) holds the figures of run 12's first round.
 
 Known weaknesses: two mutants survive the bench (the rate mux's side-a enable term stuck, the sample buffer's write
 clock inverted), since neither changes any output the bench sees; the clock tree is TritonCTS's below the placed
 roots and trunks, six buffer levels deep; the SRAMs have typical timing views only, so every figure through them is
-an estimate with a 10% derate; the ECO round's legalization moved one cell by 213 um in run 12, not traced.
+an estimate with a 10% derate; the ECO round's legalization moved one cell by 213 um in run 12, not traced. The ECO
+round as committed now carries the second round's changes (slew repaired to 0.45 ns, a buffer at each SRAM output
+over its limit, the typical-corner clock split, detailed routing in a session of its own); run 12's round one was
+made by the round of `0fd3345` and the port-net naming of `06e5bfe`, and the committed round has not been run as a
+first round, so `make signoff` from a clean checkout is not known to give run 12's layout.
 
 ## RTL freeze
 
@@ -105,8 +110,8 @@ Python 3 with NumPy, with the sky130A kit (sky130_fd_sc_hd and the sky130 SRAM m
 | `make sim` | rate-switch and four-state reset simulations |
 | `make gplace`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stage by stage under `build/flow/` |
 | `make eco` | one ECO round on a routed layout: `ECO_FROM` (default `base`) to `ECO_VARIANT` (default `eco`), against sign-off's extraction of its input |
-| `make eco-rounds` | the two ECO rounds of the signed-off layout: base to `eco`, then `eco` to `eco2` |
-| `make signoff` | from a clean build to GDS, both ECO rounds, the scan shift, clock measurement and capture-hold scripts, the floorplan check, then the whole sign-off run of `eco2` (about 6 to 7 hours on 8 to 10 cores) |
+| `make eco-rounds` | the ECO round of the signed-off layout (base to `eco`); with `ECO_FINAL=eco2` also a second round, `eco` to `eco2` |
+| `make signoff` | from a clean build to GDS, the ECO round, the scan shift, clock measurement and capture-hold scripts, the floorplan check, then the whole sign-off run of `eco` (about 5 hours on 8 to 10 cores) |
 | `make views` | hand-off views: GDS, LEF, netlist, Liberty and SPEF for each corner, SDC for each mode |
 | `make model-long` | the DR-06 model run, 10^6 symbols a track (about 80 minutes, outside CI) |
 
