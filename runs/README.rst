@@ -109,7 +109,7 @@ otherwise. A dash means the stage was not reached. ``signoff.csv`` holds the mai
      - 2.71 (cells and macros)
    * - 12 ECO rounds, every net routed again
      - ``c2821e1`` RTL and flow, ``0fd3345`` and ``06e5bfe`` ECO (round one), ``d95941c`` configuration
-     - GDS after ECO round one, whole sign-off; round two not finished
+     - GDS after ECO round one, whole sign-off; round two routed, read worse
      - +0.023 (signed-off extraction)
      - 0
      - +0.041 (shift, ff)
