@@ -3,14 +3,25 @@
 SIGNOFF_CONFIG := signoff/walvis_rch.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: test ci lint units bench mutants coverage sim rate-switch reset-x model-cases model-long \
+.PHONY: test ci ci-flow ci-function lint units unit-front unit-sample-read bench mutants coverage sim rate-switch reset-x model-cases model-long \
 	early check-floorplan signoff scan-shift clock-metrics capture-hold clock-budget rate-switch-gate views \
 	integration-figures clean
 
 # The README's test command, also run by CI
 test: ci
 
-ci: bench coverage mutants units sim gplace check-floorplan early
+# The flow and the early sign-off run after it are the longest chain. They run
+# in a make of their own, which always holds one job slot, because in one make
+# the other groups took every slot first and the flow waited 14 minutes.
+ci:
+	$(MAKE) --no-print-directory ci-flow & flow=$$!; \
+	$(MAKE) --no-print-directory ci-function; status=$$?; \
+	wait $$flow || status=1; \
+	exit $$status
+
+ci-flow: gplace early check-floorplan
+
+ci-function: mutants units coverage bench sim
 
 # Function
 lint:
@@ -18,16 +29,20 @@ lint:
 		$(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v -DFUNCTIONAL -DUNIT_DELAY= \
 		tests/unit/top/kit_models.vlt tb/models/*.v rtl/*.sv
 
-units:
+# Each unit test builds in a folder of its own, so that they can run side by side.
+UNIT_SCRIPTS := sync_ctrl viterbi timing_loop top review_cases sample_read_rtl freq_combine
+.PHONY: $(addprefix unit-,$(UNIT_SCRIPTS))
+
+units: unit-front unit-sample-read $(addprefix unit-,$(UNIT_SCRIPTS))
+
+unit-front:
 	$(MAKE) -C tests/unit/front all
-	bash tests/unit/sample_read_rtl/run.sh
-	bash tests/unit/timing_loop/run.sh
-	bash tests/unit/viterbi/run.sh
-	bash tests/unit/freq_combine/run.sh
-	bash tests/unit/sync_ctrl/run.sh
-	bash tests/unit/top/run.sh
-	bash tests/unit/review_cases/run.sh
+
+unit-sample-read:
 	$(MAKE) -C tests/unit/sample_read
+
+$(addprefix unit-,$(UNIT_SCRIPTS)): unit-%:
+	bash tests/unit/$*/run.sh
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
