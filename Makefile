@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/walvis_rch.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: test ci ci-flow ci-function lint units unit-front unit-sample-read bench mutants coverage sim rate-switch reset-x model-cases model-long \
-	early check-floorplan signoff scan-shift clock-metrics capture-hold clock-budget rate-switch-gate views \
+	early check-floorplan signoff own-checks scan-shift clock-metrics capture-hold clock-budget rate-switch-gate views \
 	integration-figures clean
 
 # The README's test command, also run by CI
@@ -84,27 +84,41 @@ check-floorplan: gplace
 # checks and every group of signoff. A release run passes SIGNOFF_RECORD=--record,
 # which writes runs/signoff.csv.
 SIGNOFF_RECORD ?=
-# The own checks run beside the sign-off run, because in series the two took
-# more time than a session has. Every check runs even when another fails, and
-# the target fails at the end if any did, so that one run gives every figure.
-OWN_CHECKS = scan-shift clock-metrics capture-hold sim
 SIGNOFF_LOG = build/signoff/walvis_rch.log
 
+# The own checks run beside the sign-off run, because in series the two took
+# more time than a session has.
 signoff: eco-rounds
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/walvis_rch -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \
 		>$(SIGNOFF_LOG) 2>&1 & signoff_pid=$$!; \
-	for check in $(OWN_CHECKS); do \
-		$(MAKE) --no-print-directory $$check || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
-	done; \
-	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS) --config flow/config.mk \
-		--placed $(ECO_FINAL_RESULTS)/6_final.odb || { echo "OWN CHECK FAILED: floorplan"; status=1; }; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	wait $$signoff_pid || status=1; \
 	cat $(SIGNOFF_LOG); \
 	exit $$status
 
-scan-shift: eco-rounds
+# The project's own checks on a final layout that is built already. Every
+# check runs even when another fails, and the target fails at the end if any
+# did, so that one run gives every figure. Each check is a make of its own,
+# given no layout prerequisite: with eco-rounds there, each of them ran the
+# whole ECO stage again (run 15).
+OWN_CHECKS = scan-shift clock-metrics capture-hold sim
+
+own-checks:
+	rm -rf build/signoff/final_parasitics
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check LAYOUT_DEPS= || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
+	openroad -python -exit scripts/check_floorplan.py $(FLOW_RESULTS) --config flow/config.mk \
+		--placed $(ECO_FINAL_RESULTS)/6_final.odb || { echo "OWN CHECK FAILED: floorplan"; status=1; }; \
+	exit $$status
+
+# Alone, a check first builds the final layout.
+LAYOUT_DEPS ?= eco-rounds
+
+scan-shift: $(LAYOUT_DEPS)
 	bash tests/scan/run.sh $(ECO_FINAL_RESULTS)/6_final.v
 
 # The own timing checks read sign-off's extraction of the final layout.
@@ -112,7 +126,7 @@ FINAL_PARASITICS := build/signoff/final_parasitics/parasitics
 FINAL_SPEF := SPEF_SLOW=$(FINAL_PARASITICS)/ss_100C_1v60.spef SPEF_TYP=$(FINAL_PARASITICS)/tt_025C_1v80.spef \
 	SPEF_FAST=$(FINAL_PARASITICS)/ff_n40C_1v95.spef
 
-$(FINAL_PARASITICS)/ss_100C_1v60.spef: eco-rounds
+$(FINAL_PARASITICS)/ss_100C_1v60.spef: $(LAYOUT_DEPS)
 	signoff run $(SIGNOFF_CONFIG) --only parasitics --out build/signoff/final_parasitics -j $(SIGNOFF_CORES)
 
 clock-metrics: $(FINAL_PARASITICS)/ss_100C_1v60.spef
