@@ -187,8 +187,8 @@ After the first full pass missed the 3.2 ns insertion cap, the plan's clock dist
 levels are built by script as a spine and H-tree of parallel ``clkinv_16``, with the taps over the logic band and one
 leaf level below each tap. This revision was reviewed against the requirements and the plan alone, with the budget
 recomputed from the kit's Liberty. The fixes below are in the plan and were first built in run 14, a clean
-``make signoff`` that was stopped in its ECO stage. The status column gives what run 14's routed base layout showed
-with sign-off's extraction. A row that needs the final layout stays open until one is built.
+``make signoff`` that was stopped in its ECO stage. Run 15 took that base layout through the ECO stage to the first
+final layout with these trees. The status column gives what the final layout showed with sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -214,16 +214,16 @@ with sign-off's extraction. A row that needs the final layout stays open until o
      - Stage budget in the specification's clock insertion section (``make clock-budget``). Clock metrics script
        (``scripts/clock_metrics.sh``) at the tree's placement estimate and on the routed layout with sign-off's
        extraction, with the far path stage by stage in the run record.
-     - met on run 14's routed base layout: 2.827 ns from clk_hi and 2.836 ns from clk_lo at ss, 0.05 ns over the
-       model's 2.78 ns, every stage within 0.09 ns of it (runs/r14). Open for the final layout
+     - met on run 15's final layout: 2.839 ns from clk_hi and from clk_lo at ss. On run 14's base layout 2.827 ns,
+       0.05 ns over the model's 2.78 ns, every stage within 0.09 ns of it (runs/r14, runs/r15)
    * - CR-2
      - An SRAM clock pin hung directly on a tap is clocked 0.72 to 0.81 ns before a flop two levels below the same
        tap, which breaks the 0.6 ns skew limit before any spread between taps is counted.
      - high
      - Every SRAM clock pin gets its own leaf buffer of the flops' leaf type, placed at the pin.
      - Clock metrics script: clk_rc skew with the SRAM clock pins among the sinks.
-     - met on run 14's base layout: clk_rc skew 0.419 ns at ss with the SRAM pins, the earliest sink an SRAM pin
-       (runs/r14)
+     - met on run 15's final layout: clk_rc skew 0.420 ns at ss with the SRAM pins, the earliest sink an SRAM pin
+       (runs/r15)
    * - CR-3
      - A regular 8 x 8 H-tree over the whole die puts 20 of its 64 taps on macros, where no driver can be placed, and
        gives tap loads from none to about 600 sinks, so the sinks of light taps arrive a level early.
@@ -234,8 +234,9 @@ with sign-off's extraction. A row that needs the final layout stays open until o
        between a clk_rc scan-mux output and its clock pins lies on a macro or its halo, and lists for each tree the
        taps, found from the netlist, with their sinks (least, mean, most) and locations. Clock metrics script
        (``scripts/clock_metrics.sh``), which gives the sinks and latest arrival of every tap, and clk_rc skew.
-     - met on run 14's base layout: 32 taps a tree, no tree cell on a macro or its halo, 96 to 168 sinks a tap on
-       average (runs/r14). The free tree's taps carry about 126 sinks at most, under the plan's 400
+     - met on run 14's base layout and run 15's final layout: 32 taps a tree, no tree cell on a macro or its halo,
+       96 to 168 sinks a tap on average (runs/r14, runs/r15). The free tree's taps carry about 126 sinks at most,
+       under the plan's 400
    * - CR-4
      - The revision did not say where the engine clock gate sits, and an unfolded ``sdlclkp`` adds 0.55 to 0.69 ns at
        ss. The further claim that the first pass's stages did not add up came from mixing the early and late derates
@@ -246,7 +247,7 @@ with sign-off's extraction. A row that needs the final layout stays open until o
      - Clock metrics script: latency from each of the three scan-mux outputs to its sinks (earliest, mean, latest)
        and the spread of their latest sinks, insertion and clk_rc skew over the three roots, and full-against-legacy
        balance at the port registers.
-     - met on run 14's base layout: the roots' latest sinks within 0.069 ns at ss, balance -0.010 ns (runs/r14)
+     - met on run 15's final layout: the roots' latest sinks within 0.066 ns at ss, balance -0.009 ns (runs/r15)
    * - CR-5
      - Matching the small aclk tree (0.72 ns below its mux) to clk_rc (2.1 to 3.3 ns) takes 1.4 to 2.5 ns of delay
        cells. These are 2.7 to 2.9 times faster at ff than at ss while the tree is 2.1 to 2.25 times faster, so aclk
@@ -257,8 +258,8 @@ with sign-off's extraction. A row that needs the final layout stays open until o
        (as for R2-6), which costs nothing in full and legacy mode, where these paths are bounded at 12 ns.
      - Capture-mode hold script (``scripts/capture_hold.sh``) at ss and ff on the routed layout with sign-off's
        extraction.
-     - open. Run 14's base layout misses capture hold by 0.161 ns at ss and 0.212 ns at ff before the ECO stage's
-       hold repair, which was not finished. Run 12's layout, whose aclk tree was balanced to clk_rc, passed (R2-6).
+     - met on run 15's final layout: capture hold +0.441 ns at ss and +0.034 ns at ff after the ECO stage's hold
+       repair (runs/r15). Run 14's base layout, before that repair, missed by 0.161 ns at ss and 0.212 ns at ff
    * - CR-6
      - Each mux's enable flop also drove its request logic, and the rate mux's ``enable_b`` the legacy status
        synchronizer, up to 950 um away. The enable reached its NAND gate with 2.2 to 2.6 ns of slew, and the timer
@@ -269,8 +270,8 @@ with sign-off's extraction. A row that needs the final layout stays open until o
      - Each enable keeps only its gate pin and a ``buf_2`` beside the flop, which drives the far loads
        (``flow/clock_roots.tcl``).
      - Clock metrics script in full and legacy mode, at the placement estimate and on the routed layout.
-     - met at the placement estimate and on run 14's base layout: legacy mode reads within 0.01 ns of full mode
-       (2.836 against 2.827 ns at ss), and the three roots agree in every mode (runs/r14)
+     - met at the placement estimate, on run 14's base layout and on run 15's final layout: legacy mode reads as
+       full mode (2.839 ns for both at ss), and the three roots agree in every mode (runs/r14, runs/r15)
    * - CR-7
      - The routed model put every root and level net on met4, but the horizontal part of each runs on met3, so the
        gain from estimate to routed is 0.12 to 0.21 ns rather than 0.25 to 0.28 ns.
@@ -278,8 +279,8 @@ with sign-off's extraction. A row that needs the final layout stays open until o
      - The double-width rule covers met3 as well. The routed layout decides, with sign-off's extraction.
      - Clock metrics script on the routed layout, full and legacy mode.
      - run 14's routed base layout came 0.265 ns under its placement estimate (3.092 to 2.827 ns on the latest
-       sink), within the model's 0.25 to 0.28 ns rather than the finding's 0.12 to 0.21 ns. Open for the final
-       layout
+       sink), within the model's 0.25 to 0.28 ns rather than the finding's 0.12 to 0.21 ns. Run 15's final layout
+       read 2.839 ns (runs/r15)
    * - CR-8
      - The root trim accepted a delay cell up to half its window over the deficit, which could push insertion over
        the cap.
@@ -300,11 +301,12 @@ with sign-off's extraction. A row that needs the final layout stays open until o
      - low
      - Each has a tap inverter of its own, so its wire loads no flop leaf. No change.
      - Clock metrics script: clk_rc skew with the SRAM pins, routed.
-     - met on run 14's base layout: clk_rc skew 0.419 ns at ss with these pins (runs/r14)
+     - met on run 15's final layout: clk_rc skew 0.420 ns at ss with these pins (runs/r15)
    * - CR-11
      - Leaf slew at tt reads 133 ps at worst at the placement estimate, over the 120 ps the leaves are built for,
        though under the 150 ps limit.
      - low
      - No change. The ECO stage splits a clock net over 140 ps at tt.
      - Sign-off, clocks (slew at tt).
-     - met on run 14's base layout: worst clock pin 0.133 ns at tt, no net split (runs/r14)
+     - met on run 15's final layout: sign-off's clock items pass (21 of 21); the ECO stage read the worst clock
+       pin at 0.133 ns at tt and split no net (runs/r15)

@@ -1460,14 +1460,14 @@ Size
 
 The requirement estimates the block at about 37,000 placed instances, and the first plan's unit estimates came to
 about 40,000 cells. ``EQ_TAPS`` is 4, the value within the accepted 4 to 8 that comes nearest that size. The block as
-built is about twice as large. Synthesis gives 76,168 cells, and run 12's routed layout holds 91,520 cells besides its
-52,036 taps and 350,447 fill cells. The planned size is therefore corrected to about 76,000 synthesized and 91,500
+built is about twice as large. Synthesis gives 76,168 cells, run 12's routed layout held 91,520 cells besides its
+taps and fill, and run 15's final layout holds 87,702 besides its 406,740 taps and fill cells. The planned size is therefore corrected to about 76,000 synthesized and 91,500
 routed cells, and sizes are reported against these figures. The 37,000 stays in this document only as the
 requirement's estimate. The ``cells`` setting of 74,000 remains a ceiling against runaway synthesis, since sign-off
 bounds the synthesized count at 1.5 times it (DR-12).
 
-The table below was made by ``scripts/unit_count.py`` from the synthesized netlist and the routed database of run 12
-(round one of the ECO stage), and is remade on the final layout with:
+The table below was made by ``scripts/unit_count.py`` from the synthesized netlist and the final layout of run 15,
+and is remade on a final layout with:
 
 .. code-block:: text
 
@@ -1477,8 +1477,9 @@ The table below was made by ``scripts/unit_count.py`` from the synthesized netli
 A unit is the first level of the instance path below the top, or below ``u_engine0`` and ``u_engine1``, and each
 engine row adds up both engines. Logic counts the synthesized gates and tie cells, resized or not. Flops include the
 three scan lockup latches. Clock counts every buffer and inverter on a clock net, with the tree builder's dummy loads.
-Buffers are those added after synthesis on signal nets: 9,862 by repair and port buffering, 1,092 in the scan-enable
-and reset fanout trees, 191 for hold and 52 by the ECO stage at slew violators and ports. The tree builder, the
+Buffers are those added after synthesis on signal nets, 11,505 in run 15: repair and port buffering, the scan-enable
+and reset fanout trees, hold buffers and the ECO stage's buffers. Run 12's split of them (9,862 by repair and port
+buffering, 1,092 in the fanout trees, 191 for hold, 52 by the ECO stage) was not remade for run 15. The tree builder, the
 fanout trees, port buffering, the ECO stage and antenna repair put their cells at the top of the hierarchy, so those
 land in the last row, while the resizer's repair buffers mostly land in the unit whose net they buffer.
 
@@ -1500,172 +1501,172 @@ land in the last row, while the resizer's repair buffers mostly land in the unit
      - 1,783
      - 1,107
      - 574
-     - 1
-     - 289
+     - 0
+     - 281
      - 0
      - 0
      - 0
-     - 1,971
+     - 1,962
    * - engine ``u_sample_read``
      - 4,484
      - 1,879
      - 2,424
      - 0
-     - 473
+     - 463
      - 0
      - 0
      - 0
-     - 4,776
+     - 4,766
    * - engine ``u_interp``
      - 3,422
      - 3,070
      - 176
      - 0
-     - 371
+     - 396
      - 0
      - 0
      - 0
-     - 3,617
+     - 3,642
    * - engine ``u_gain``
      - 3,010
      - 2,194
      - 678
      - 0
-     - 184
+     - 193
      - 0
      - 0
      - 0
-     - 3,056
+     - 3,065
    * - engine ``u_equalizer``
      - 8,446
      - 6,616
      - 1,398
      - 0
-     - 687
+     - 698
      - 0
      - 0
      - 0
-     - 8,701
+     - 8,712
    * - engine ``u_timing_loop``
      - 11,015
      - 4,496
      - 6,106
      - 0
-     - 1,050
+     - 1,038
      - 0
      - 0
      - 0
-     - 11,652
+     - 11,640
    * - engine ``u_viterbi``
      - 18,726
      - 9,155
      - 8,808
      - 0
-     - 1,582
+     - 1,608
      - 0
      - 0
      - 0
-     - 19,545
+     - 19,571
    * - engine ``u_sync_ctrl``
      - 10,276
      - 6,232
      - 3,256
      - 0
-     - 1,577
+     - 1,594
      - 0
      - 0
      - 0
-     - 11,065
+     - 11,082
    * - engine ``u_byte_out``
      - 3,008
      - 2,394
      - 496
      - 0
-     - 454
+     - 466
      - 0
      - 0
      - 0
-     - 3,344
+     - 3,356
    * - engine ``u_engine_regs``
      - 8,327
      - 4,565
      - 1,976
-     - 2
-     - 1,310
+     - 0
+     - 1,331
      - 0
      - 0
      - 0
-     - 7,853
+     - 7,872
    * - engine ``u_sample_buffer``
      - 10
      - 14
      - 0
      - 0
-     - 254
+     - 317
      - 0
      - 2
      - 0
-     - 270
+     - 333
    * - engine ``u_loop_history``
      - 10
      - 14
      - 0
      - 0
-     - 194
+     - 263
      - 0
      - 2
      - 0
-     - 210
+     - 279
    * - engine ``u_byte_buffer``
      - 10
      - 8
      - 0
      - 0
-     - 69
+     - 85
      - 0
      - 2
      - 0
-     - 79
+     - 95
    * - engine ``u_scan_mux``
      - 22
      - 14
      - 8
      - 0
-     - 43
+     - 22
      - 0
      - 0
      - 0
-     - 65
+     - 44
    * - engine, own cells
      - 130
      - 114
      - 14
      - 0
-     - 395
+     - 400
      - 0
      - 0
      - 0
-     - 523
+     - 528
    * - ``u_afe_port``
      - 44
      - 2
      - 38
-     - 1
-     - 19
+     - 0
+     - 8
      - 0
      - 0
      - 0
-     - 60
+     - 48
    * - ``u_freq_combine``
      - 2,459
      - 1,628
      - 638
      - 0
-     - 271
+     - 272
      - 0
      - 0
      - 0
-     - 2,537
+     - 2,538
    * - ``u_fmt_port``
      - 294
      - 199
@@ -1681,41 +1682,41 @@ land in the last row, while the resizer's repair buffers mostly land in the unit
      - 155
      - 48
      - 0
-     - 79
+     - 78
      - 0
      - 0
      - 0
-     - 282
+     - 281
    * - ``u_axi_regs``
      - 226
      - 132
      - 44
      - 0
-     - 22
+     - 19
      - 0
      - 0
      - 0
-     - 198
+     - 195
    * - ``u_cfg_bridge``
      - 189
      - 44
      - 139
      - 0
-     - 86
+     - 120
      - 0
      - 0
      - 0
-     - 269
+     - 303
    * - ``u_rate_mux``
      - 11
      - 8
      - 4
      - 0
+     - 1
      - 0
      - 0
      - 0
-     - 0
-     - 12
+     - 13
    * - ``u_rc_scan_mux``
      - 11
      - 8
@@ -1760,22 +1761,22 @@ land in the last row, while the resizer's repair buffers mostly land in the unit
      - 20
      - 2
      - 3
-     - 5,505
-     - 1,767
-     - 3,827
+     - 1,610
+     - 1,831
+     - 3,600
      - 0
-     - 402,483
-     - 413,587
+     - 406,740
+     - 413,786
    * - total
      - 76,168
      - 44,062
      - 26,919
-     - 5,509
-     - 11,197
-     - 3,827
+     - 1,610
+     - 11,505
+     - 3,600
      - 6
-     - 402,483
-     - 494,003
+     - 406,740
+     - 494,442
 
 Most of the difference is in the function itself, not in what the flow adds:
 
@@ -1789,8 +1790,8 @@ Most of the difference is in the function itself, not in what the flow adds:
   synthesized cells of both engines, the timing loop (11,015 against 5,000), sync control (10,276 against 4,000) and
   the Viterbi detector (18,726 against 14,000).
 * Synthesis also leaves about 5,000 buffers in the netlist, which the floorplan step removes (``REMOVE_ABC_BUFFERS``),
-  so the routed block has 44,062 logic cells against 49,148 synthesized. Placement, the clock tree and routing then
-  add 5,509 clock cells (1,862 of them dummy loads and 1,408 balance delay cells), 11,197 buffers and 3,827 antenna
-  diodes, 20,533 cells in all.
+  so the routed block has 44,062 logic cells against 49,148 synthesized. In run 15, placement, the scripted clock
+  trees and routing then add 1,610 clock cells, 11,505 buffers and 3,600 antenna diodes, 16,715 cells in all. Run
+  12's stock tree had needed 5,509 clock cells, 1,862 of them dummy loads and 1,408 balance delay cells.
 
 Cell counts in runs/ leave out taps and fill, which follow from the core area rather than the netlist.
