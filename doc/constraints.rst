@@ -14,7 +14,7 @@ with a maximum delay on the same paths.
 Reading the tables
 ------------------
 
-The Covers column counts pins on run 12's layout (see Counting the endpoints):
+The Covers column counts pins on run 15's final layout (see Counting the endpoints):
 
 - A case analysis on a clock-mux enable, or a disabled mux gate, covers the clock pins of the registers, latches and
   SRAMs below the mux, whose clock it decides. Where the constant also holds a register pin, that pin is named.
@@ -198,7 +198,7 @@ Read from ``constraints/full.sdc``, which sources ``constraints/functional.sdc``
      - crossing structure, rate-switch simulation, bridge bench
    * - functional.sdc:106, 108
      - from ``scan_in``
-     - 16 + 32 pins, the SCD pin of each chain's first flop
+     - 16 + 13 pins, the SCD pin of each chain's first flop
      - Nothing takes SCD in operation, but the kit's scan flops still check it, so the pins get the bound of the
        unclocked pins instead of a port budget.
      - scan-enable proof
@@ -281,7 +281,7 @@ Rows that differ from full rate only in the rate clock are written "as full".
      - crossing structure, rate-switch simulation, bridge bench
    * - functional.sdc:106, 108
      - from ``scan_in``
-     - 16 + 32 pins, all on clk_lo
+     - 16 + 13 pins, all on clk_lo
      - as full
      - scan-enable proof
    * - functional.sdc:109, 111
@@ -393,7 +393,7 @@ asynchronous inputs.
      - the mode's definition, set by the tester
    * - shift.sdc:64, 66
      - from ``rate_legacy``, ``rst_n``, ``aresetn``
-     - 6,969 + 32 pins. 6,964 reset and set pins on scan_clk, reached through the bypass of ``rch_reset_sync``, and
+     - 6,969 + 37 pins. 6,964 reset and set pins on scan_clk, reached through the bypass of ``rch_reset_sync``, and
        5 pins of the rate mux on clk_hi and clk_lo.
      - The tester holds these pins still while a chain shifts. They keep the 12 ns bound and no hold check at the
        pin.
@@ -430,7 +430,7 @@ exists (R2-6).
        selects their scan side.
      - the mode's definition, and test-mode bench
    * - maximum delay and hold false path from ``rate_legacy``, ``rst_n``, ``aresetn``
-     - 6,969 + 32 pins, as shift
+     - 6,969 + 37 pins, as shift
      - The tester holds these pins still around a capture pulse. They keep the 12 ns bound and no hold check at the
        pin.
      - none. No testbench checks the rule in capture.
@@ -454,12 +454,12 @@ mode reads this form.
      - Proof or check
    * - functional.sdc:95, 97
      - from ``rate_legacy``, ``rst_n``, ``aresetn``
-     - 6,969 + 32 pins
+     - 6,969 + 37 pins
      - as full
      - as full
    * - functional.sdc:117, 119
      - from ``test_mode``, ``scan_en``
-     - 33,862 + 57 pins (33,744 inside clk_hi, 110 into aclk, 8 into scan_clk)
+     - 33,862 + 64 pins (33,744 inside clk_hi, 110 into aclk, 8 into scan_clk)
      - The tester sets both pins before a pattern and holds them through it.
      - none, a static level by the interface rule. Sign-off lists ``test_mode`` as a static crossing, which it does
        not verify.
@@ -467,8 +467,10 @@ mode reads this form.
 Counting the endpoints
 ----------------------
 
-The counts come from run 12, round one of the ECO stage, the layout that sign-off read in run 12
-(``build/flow/results/sky130hd/walvis_rch/eco/6_final.odb``, with the SRAM views of ``build/flow/views``).
+The counts come from run 15's final layout (``build/flow/results/sky130hd/walvis_rch/eco/6_final.odb``, with the
+SRAM views of ``build/flow/views``). Against run 12's layout, every checked endpoint count is the same, and only the
+pins without a check after the plus sign changed with the antenna diodes (13, 37 and 64 where run 12 had 32, 32 and
+57).
 ``scripts/exception_table.tcl`` loads it in OpenROAD at the slow corner without parasitics, since no count depends on
 a delay, and reads one mode's constraints against the built tree. It records each constraint call with its file and
 line, and it finds every count by query on the timing graph and the path search, so it works unchanged on a rebuilt
