@@ -168,8 +168,34 @@ What is left, and its cause
   misjudged it. The other 28 pins were not traced one by one.
 - The rate-switch phase, as above.
 
+Hand-off views
+--------------
+
+``make write-views`` (the second half of ``make views``) wrote the views of the final layout from sign-off's
+extraction at two threads, and ``scripts/read_views.sh`` read each back once (``views15.log``):
+
+.. code-block:: text
+
+   GDS   top cell walvis_rch, bounding box 0.000 0.000 2925.600 1828.500 um
+   LEF   SIZE 2925.600 x 1828.500 um, 234 pins, obstructions li1 1, met1 1, met2 306, met3 81, met4 1
+   Netlist 232 ports, LEF 232 signal pins and 2 supply pins
+   Liberty ss_100C_1v60 / tt_025C_1v80 / ff_n40C_1v95: 232 ports linked under the top
+   Powered netlist 494442 instances, supply pins VDD:POWER 936842, VSS:GROUND 936842, 0 open
+   mode     corner         setup ns  hold ns  violations
+   full     ss_100C_1v60      0.076    0.308     0      (every mode at ss, tt and ff: 0 violations)
+   corner         arcs  worst |model - flat|
+   ss_100C_1v60   1254              -33.3 ps  (full clock_to_output s_axi_rdata[0] aclk rise rise)
+   tt_025C_1v80   1254              -18.0 ps
+   ff_n40C_1v95   1254              -12.2 ps
+   READ_VIEWS FAIL Liberty ss_100C_1v60: clock_to_output s_axi_rdata[0] aclk rise rise model 3.6924 ns, flat full 3.7257 ns
+
+Every view was written and read: the GDS, the LEF abstract, the Liberty model at each corner under a small top, both
+netlists, the SPEF of each corner and each mode's SDC with the netlist and SPEF. One of 1,254 arcs at ss is outside
+the 20 ps tolerance, the same one as on run 12's views: ``s_axi_rdata[0]``'s output buffer also drives the
+``scan_out[10]`` port, whose load the model cannot carry (README, Known weaknesses).
+
 Not run on run 15: the DRC group of sign-off had not ended when this record was written (see the README for its
-result, if any), and ``make views`` was still writing views. No release was tagged, since sign-off fails.
+result, if any). No release was tagged, since sign-off fails.
 
 .. image:: r15_layout.png
 

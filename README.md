@@ -82,8 +82,9 @@ Open:
   requirement's 6.0 ns is exactly half a clk_hi period (tests/rate_switch_gate/README.rst).
 - One clean `make signoff`. Run 15's layout came from run 14's clean run, resumed after its base layout in a second
   run, because in one piece the run takes about 7.5 hours.
-- The hand-off views (`make views`) and the integration figures of the final layout were being made when this was
-  written. `doc/integration_figures.rst` still holds run 12's figures.
+- The hand-off views of the final layout are written and each read back once (runs/r15). The read-back fails on one
+  of 1,254 Liberty arcs at ss, `s_axi_rdata[0]`, 33.3 ps off the flat analysis against a 20 ps tolerance (Known
+  weaknesses). The integration figures were not yet remade, so `doc/integration_figures.rst` holds run 12's.
 - CI passed at `d8559a9` in 19.7 minutes, on a machine shared with run 15's ECO stage, after the unit tests were
   made separate targets. Later commits change only the `signoff` target, which CI does not run, documents and run
   records.
@@ -102,8 +103,8 @@ Known weaknesses:
 - The free clk_rc tree has 32 taps of at most 126 sinks, against about 400 in the plan, because every tree gets
   32 taps. Nothing checks a built tree's loads and slews before repair (CR-9).
 - `scan_out[10]` hangs on the net that feeds the output buffer of `s_axi_rdata[0]`, because the ECO stage buffers no
-  output port whose driver is already a buffer. The Liberty model's arc to `s_axi_rdata[0]` read 34 ps off the flat
-  analysis at ss on run 12's views.
+  output port whose driver is already a buffer. The Liberty model's arc to `s_axi_rdata[0]` read 33.3 ps off the flat
+  analysis at ss on run 15's views (34 ps on run 12's).
 - One mutant survives the bench: the sample buffer's write clock inverted, which changes no output that a port can
   show (tests/cases/README.rst).
 - The SRAMs have typical timing views only, so every figure through them is an estimate with a 10% derate.
