@@ -490,7 +490,8 @@ Sign-off's own record of run 12 gives 14,666 excepted endpoints over full, legac
 and hold false path counted apart. Our counts add up to the same figure once the pins without a check are added back
 and the three ``scan_out`` ports behind aclk flops are counted for the aclk crossing as well, because sign-off counts
 every path that an exception matches. In full mode, for example, the five maximum delays cover 128 endpoints here, and
-sign-off counts 128 + 35 + 3 = 166.
+sign-off counts 128 + 35 + 3 = 166. Run 15's record gives 14,600; the pins without a check changed with its antenna
+diodes, and this sum was not redone for run 15.
 
 Open points
 -----------

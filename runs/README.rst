@@ -137,9 +137,9 @@ otherwise. A dash means the stage was not reached. ``signoff.csv`` holds the mai
    * - 15 ECO stage and sign-off on run 14's base layout
      - ``8783849`` ECO and sign-off, base layout of ``c3b0f3b`` (same flow but for comments), own checks of ``1b8c633``
      - final layout to GDS, whole sign-off: fails on one antenna net and 29 slew pins at ss
-     - met (signed-off extraction, every mode and corner)
+     - +0.076 (signed-off extraction, every mode and corner)
      - 0
-     - met (every mode and corner)
+     - +0.052 (every mode and corner)
      - 0
      - 0 router, 1 antenna net
-     - not recorded
+     - 1.32 (cells, sign-off's figure)

@@ -55,7 +55,7 @@ Stages
      - 7 min
      - 3,600 antenna diodes in the layout
    * - sign-off run and own checks, side by side
-     - about 50 min (DRC longer)
+     - 80 min, 76 of them in DRC beside the other groups
      - below
 
 The ECO stage took 3 hours 20 minutes, not the 2 hours that run 14's partial stage suggested: the routing session
@@ -147,7 +147,14 @@ Final layout: sign-off
               (at most 0.5), u_engine0/u_byte_out/_1428_/A2 0.5561 ns (at most 0.5)
          (the same 29 pins in legacy and shift mode; tt and ff pass)
 
-The DRC group had not ended when this record was written.
+   PASS  rtl (7 of 7), drc (3 of 3, after 76 minutes; the SRAMs are black boxes and density was not checked),
+         goals (2 of 2)
+   SIGNOFF FAIL walvis_rch (not signed off): 27 passed; failed: antenna, electrical; not applicable: frozen,
+         rebuilt, levels, faults, record
+
+The run's figures (``runs/signoff.csv``, written by ``--record``): worst setup slack +0.076 ns and worst hold slack
++0.052 ns over every mode and corner, 269.3 mW on the workload, 1.315 mm2 of cells, 4.341 m of wire, 14,600 excepted
+endpoints.
 
 Setup and hold are met in every mode at every corner, including shift-mode hold and the AXI read-data output hold
 that the base layout missed. IR drop, LVS, equivalence and the gate-level bench pass.
@@ -161,11 +168,19 @@ What is left, and its cause
   (``check_antennas``) reports the same net. The fix is a layer change near the pin, or a diode at it, in a scripted
   step on the routed database.
 - Slew, 29 pins at ss. The ECO stage repairs to 0.45 ns on its own estimate, which after the shift session showed no
-  pin over. On the routed extraction 29 pins are over 0.5 ns. The worst, ``din0[0]`` of engine 0's sample buffer,
-  is driven by ``wire10266`` (``buf_16``), one of the full-rate session's wire buffers, which stands below the SRAM
-  at (164.2, 1341.0) um while the pin lies on the SRAM's north edge, about 460 um away. A buffer that legalization
-  moves after the repair keeps the wire that the repair meant to split, so the estimate before legalization
-  misjudged it. The other 28 pins were not traced one by one.
+  pin over. A query of the final layout at ss in full mode (``slew_max`` of every input pin with sign-off's SPEF)
+  finds 22 input pins over 0.5 ns on 11 nets, in two kinds:
+
+  - SRAM input nets loaded with antenna diodes: ``din0[0]`` of engine 0's sample buffer (0.652 ns, 75 pins on the
+    net, driven by the ECO wire buffer ``wire10266``, ``buf_16``, that legalization moved off the SRAM), engine 1's
+    ``addr0[5]`` (0.527 ns, 34 pins, the antenna net above), engine 0's loop-history ``din0[13]`` (0.504 ns, 57
+    pins) and one 624 um wire-buffer net of engine 0's sample buffer (0.504 ns). The router's antenna rounds put
+    dozens of diodes on these nets, because the SRAM pins carry only the small gate area that the flow gives them.
+  - Nets of weak logic drivers 0.500 to 0.556 ns, two to six pins and 5 to 119 um long (``nand4_4``, ``nor2_1``,
+    ``a21oi_1``, ``o21ai_2``, ``a22o_1``, ``mux2i_1``, ``a222oi_1``): the 0.05 ns margin of the estimate did not
+    cover the routed extraction.
+
+  Sign-off counts 29 pins where the query finds 22; the count was not reconciled.
 - The rate-switch phase, as above.
 
 Hand-off views
@@ -194,8 +209,7 @@ netlists, the SPEF of each corner and each mode's SDC with the netlist and SPEF.
 the 20 ps tolerance, the same one as on run 12's views: ``s_axi_rdata[0]``'s output buffer also drives the
 ``scan_out[10]`` port, whose load the model cannot carry (README, Known weaknesses).
 
-Not run on run 15: the DRC group of sign-off had not ended when this record was written (see the README for its
-result, if any). No release was tagged, since sign-off fails.
+No release was tagged, since sign-off fails.
 
 .. image:: r15_layout.png
 

@@ -388,8 +388,9 @@ def main():
         for mode in MODES:
             logs[mode, name] = read_log(os.path.join(args.clock_metrics, f"{mode}.{name}.log"), mode, name)
             sinks[mode, name] = read_sinks(os.path.join(args.clock_metrics, f"{mode}.{name}.sinks"))
-    covered = " and ".join(label for _, _, label in measured)
-    missing = [label for _, _, label in CORNERS if label not in covered.split(" and ")]
+    labels = [label for _, _, label in measured]
+    covered = " and ".join(labels) if len(labels) < 3 else ", ".join(labels[:-1]) + " and " + labels[-1]
+    missing = [label for _, _, label in CORNERS if label not in labels]
 
     # Source
     parts["source"] = (

@@ -17,7 +17,7 @@ between them, and the clock wiring on met3 and met4 in red.*
 **The design is not signed off, and release 1.0 has not been made.** Run 15 built the first final layout with the
 scripted clock trees: the ECO stage, the project's own checks and the whole sign-off run on run 14's routed base
 layout. Sign-off fails on two items, one antenna net and slew on 29 pins at ss, both at long nets into SRAM pins
-(listed in `signoff/pending`). Setup and hold are met in every mode at every corner, the insertion cap is met with
+(listed in `signoff/pending`); its verdict is `SIGNOFF FAIL` with 27 groups passed. Setup and hold are met in every mode at every corner, the insertion cap is met with
 2.84 ns at ss from every clock pin, and every own check passes except the routed rate-switch phase. The base layout
 came from run 14's clean `make signoff`, so this layout was not made by one clean run.
 
@@ -39,8 +39,8 @@ CI. Figures at ss are at 1.60 V and 100 C.
 | Rate switches, routed clock path | as above, at ss and ff | 200 each way, switches within 3.19 clk_lo cycles, shortest phase 5.957 ns at the clk_rc far sink at ss (5.964 ns at ff), the same in steady running | open | `make rate-switch-gate`, run 15 |
 | Four-state reset | no unknown control output | 0 unknown in 783 checks | met | `make reset-x`, run 15 |
 | Scan shift | every chain shifts | 16 chains of 1,680 or 1,681 flops, no mismatch in 28,462 bits | met | run 15 final netlist |
-| Setup at ss | no violation | met in full, legacy and shift mode at ss, tt and ff | met | run 15 |
-| Hold at ss and ff | no violation | met in full, legacy and shift mode at ss, tt and ff, output hold included | met | run 15 |
+| Setup at ss | no violation | met in full, legacy and shift mode at ss, tt and ff, worst slack +0.076 ns | met | run 15 |
+| Hold at ss and ff | no violation | met in full, legacy and shift mode at ss, tt and ff, output hold included, worst slack +0.052 ns | met | run 15 |
 | Capture-mode hold (R2-6) | no violation | +0.441 ns at ss, +0.034 ns at ff | met | run 15 |
 | Insertion delay | <= 3.2 ns | 2.839 ns from clk_hi and from clk_lo, 2.594 ns from scan_clk, 1.340 ns from aclk at ss; 1.654 ns at tt and 1.145 ns at ff at most | met | run 15 |
 | Skew, clk_rc and aclk | <= 0.6 ns | clk_rc 0.420 ns at ss, 0.263 ns at tt, 0.181 ns at ff, SRAM clock pins included; aclk 0.022 ns | met | run 15 |
@@ -50,9 +50,9 @@ CI. Figures at ss are at 1.60 V and 100 C.
 | Floorplan targets | channels, pins, orientation, chains, clock taps off the macros | 125 checks pass, every macro channel 45 um or more, chains of 1,680 to 1,681 | met | run 15 |
 | Routing and LVS | clean | sign-off's routing (6 of 6) and LVS (12 of 12) items pass | met | run 15 |
 | Antennas | clean | one net over the rule, 8955 against 8877 on met3 at an SRAM address pin | open | run 15 |
-| DRC of the GDS | clean | had not ended when this table was written | open | run 15 |
+| DRC of the GDS | clean | sign-off's DRC items pass (3 of 3), the SRAMs as black boxes | met | run 15 |
 | Equivalence of the final netlist | every register proved | 6 of 6 equivalence items pass (compared with scan_en at 0) | met | run 15 |
-| Power on the workload | grid sized for 85 mA a rail | sign-off's power items pass (6 of 6) and IR holds; the figure in mW is in the run's report | met | run 15 |
+| Power on the workload | grid sized for 85 mA a rail | 269.3 mW on the workload; sign-off's power items pass (6 of 6) and IR holds | met | run 15 |
 | Slew and capacitance | Liberty and SDC limits | 29 pins over 0.5 ns at ss, the worst 0.652 ns at an SRAM write-data pin; tt and ff pass | open | run 15 |
 | Clock slew at tt | <= 150 ps | sign-off's clock items pass (21 of 21); worst clock pin 0.133 ns at tt by the ECO stage's read | met | run 15 |
 | Die area | at most 5,350,000 um2 | 2925.60 x 1828.50 um, 5,349,460 um2 | met | run 15 |
@@ -67,16 +67,16 @@ shift, clock measurement, capture-hold and routed rate-switch scripts; constrain
 the flow to GDS with scripted floorplan, pins, power grid, scan, SRAM read-data buffers, clock roots, the scripted
 spine and H-tree clock trees and antenna repair, and the ECO stage; timing in every mode at every corner, shift and
 capture hold included; the clock insertion cap (2.84 ns at ss against 3.2 ns), clk_rc and aclk skew, port-register
-balance, the floorplan and scan targets; equivalence, LVS, routing, IR drop and the gate-level bench of the final
+balance, the floorplan and scan targets; equivalence, LVS, DRC, routing, IR drop and the gate-level bench of the final
 layout.
 
 Open:
 
 - Sign-off of the final layout fails on two items (`signoff/pending`). One antenna net, 0.9% over the rule on met3
-  at an SRAM address pin, which a `buf_8` drives from about 600 um away. Slew on 29 pins at ss, the worst 0.652 ns at
-  an SRAM write-data pin whose ECO wire buffer legalization moved off the SRAM after the repair. Neither has been
+  at an SRAM address pin, which a `buf_8` drives from about 600 um away. Slew on 29 pins at ss: SRAM input nets loaded with dozens of
+  antenna diodes, the worst 0.652 ns at a write-data pin whose ECO wire buffer legalization moved off the SRAM, and
+  nets of weak logic drivers at 0.50 to 0.56 ns, which the ECO stage's 0.05 ns margin did not cover. Neither has been
   worked on yet; both need a scripted step on the routed database and a new sign-off run (runs/r15).
-- The DRC of the final GDS, which had not ended when this was written.
 - The rate-switch phase on the routed clock path: 5.957 ns against 6.0 ns at the clk_rc far sink at ss on run
   15's final layout. The mux adds no short phase, and the shortfall is the tree's duty-cycle distortion, since the
   requirement's 6.0 ns is exactly half a clk_hi period (tests/rate_switch_gate/README.rst).
@@ -84,7 +84,7 @@ Open:
   run, because in one piece the run takes about 7.5 hours.
 - The hand-off views of the final layout are written and each read back once (runs/r15). The read-back fails on one
   of 1,254 Liberty arcs at ss, `s_axi_rdata[0]`, 33.3 ps off the flat analysis against a 20 ps tolerance (Known
-  weaknesses). The integration figures were not yet remade, so `doc/integration_figures.rst` holds run 12's.
+  weaknesses). The integration figures (`doc/integration_figures.rst`) are remade from run 15.
 - CI passed at `d8559a9` in 19.7 minutes, on a machine shared with run 15's ECO stage, after the unit tests were
   made separate targets. Later commits change only the `signoff` target, which CI does not run, documents and run
   records.
@@ -134,7 +134,7 @@ OpenROAD-flow-scripts, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilo
 `make signoff` rebuilds everything from a clean checkout: synthesis, floorplan, placement, the scripted clock trees,
 routing, the ECO stage, the project's own checks and the whole sign-off run, at `FLOW_CORES=8 SIGNOFF_CORES=8`
 in runs 14 and 15. There the base layout took 3 hours 57 minutes (run 14), the ECO stage 3 hours 20 minutes and the
-sign-off run, with the own checks beside it, about 50 minutes without its DRC (run 15). `build/` may be a link to a
+sign-off run, with the own checks beside it, 80 minutes, most of them in its DRC (run 15). `build/` may be a link to a
 cache folder.
 
 | Command | What it does |
