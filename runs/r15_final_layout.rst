@@ -165,8 +165,9 @@ What is left, and its cause
 - Antenna, one net. The router's three antenna rounds left one net 0.9% over the side-area ratio on met3 at an SRAM
   address pin. Its driver, ``u_engine1/u_sample_buffer/wire6312`` (``buf_8``, a wire buffer of the base flow's
   repair), stands at (361.1, 481.4) um, about 600 um from the pin at (34.0, 210.8) um. The checker of the flow
-  (``check_antennas``) reports the same net. The fix is a layer change near the pin, or a diode at it, in a scripted
-  step on the routed database.
+  (``check_antennas``) reports the same net. A buffer placed at the pin would end the long met3 run at a normal
+  gate and take the diode load off the net; a layer change near the pin would do for the antenna alone. Either is a
+  scripted step on the routed database.
 - Slew, 29 pins at ss. The ECO stage repairs to 0.45 ns on its own estimate, which after the shift session showed no
   pin over. A query of the final layout at ss in full mode (``slew_max`` of every input pin with sign-off's SPEF)
   finds 22 input pins over 0.5 ns on 11 nets, in two kinds:

@@ -16,9 +16,10 @@ between them, and the clock wiring on met3 and met4 in red.*
 
 **The design is not signed off, and release 1.0 has not been made.** Run 15 built the first final layout with the
 scripted clock trees: the ECO stage, the project's own checks and the whole sign-off run on run 14's routed base
-layout. Sign-off fails on two items, one antenna net and slew on 29 pins at ss, both at long nets into SRAM pins
-(listed in `signoff/pending`); its verdict is `SIGNOFF FAIL` with 27 groups passed. Setup and hold are met in every mode at every corner, the insertion cap is met with
-2.84 ns at ss from every clock pin, and every own check passes except the routed rate-switch phase. The base layout
+layout. Its verdict is `SIGNOFF FAIL`: 27 groups pass, and two fail, one antenna net and slew on 29 pins at ss,
+mostly on long nets into SRAM pins (listed in `signoff/pending`). Setup and hold are met in every mode at every
+corner, the insertion cap is met with 2.84 ns at ss from every clock pin, and every own check passes except the
+routed rate-switch phase. The base layout
 came from run 14's clean `make signoff`, so this layout was not made by one clean run.
 
 ## Targets and measured results
@@ -73,10 +74,12 @@ layout.
 Open:
 
 - Sign-off of the final layout fails on two items (`signoff/pending`). One antenna net, 0.9% over the rule on met3
-  at an SRAM address pin, which a `buf_8` drives from about 600 um away. Slew on 29 pins at ss: SRAM input nets loaded with dozens of
-  antenna diodes, the worst 0.652 ns at a write-data pin whose ECO wire buffer legalization moved off the SRAM, and
-  nets of weak logic drivers at 0.50 to 0.56 ns, which the ECO stage's 0.05 ns margin did not cover. Neither has been
-  worked on yet; both need a scripted step on the routed database and a new sign-off run (runs/r15).
+  at an SRAM address pin, which a `buf_8` drives from about 600 um away. Slew on 29 pins at ss: SRAM input nets
+  loaded with dozens of antenna diodes, the worst 0.652 ns at a write-data pin whose ECO wire buffer legalization
+  moved off the SRAM, and nets of weak logic drivers at 0.50 to 0.56 ns, which the ECO stage's 0.05 ns margin did
+  not cover. Neither has been worked on yet. A buffer placed at the SRAM pin would end both the long met3 run and
+  the diode load on these nets, and the weak drivers need sizing; both need a scripted step on the routed database
+  and a new sign-off run (runs/r15).
 - The rate-switch phase on the routed clock path: 5.957 ns against 6.0 ns at the clk_rc far sink at ss on run
   15's final layout. The mux adds no short phase, and the shortfall is the tree's duty-cycle distortion, since the
   requirement's 6.0 ns is exactly half a clk_hi period (tests/rate_switch_gate/README.rst).
