@@ -88,8 +88,8 @@ Open:
 - The hand-off views of the final layout are written and each read back once (runs/r15). The read-back fails on one
   of 1,254 Liberty arcs at ss, `s_axi_rdata[0]`, 33.3 ps off the flat analysis against a 20 ps tolerance (Known
   weaknesses). The integration figures (`doc/integration_figures.rst`) are remade from run 15.
-- CI passed at `d8559a9` in 19.7 minutes, on a machine shared with run 15's ECO stage, after the unit tests were
-  made separate targets. Later commits change only the `signoff` target, which CI does not run, documents and run
+- CI passed at `354ee59` in 16.8 minutes on an otherwise idle machine (19.7 minutes at `d8559a9` beside run 15's
+  ECO stage), after the unit tests were made separate targets. Later commits change only documents and run
   records.
 
 Known weaknesses:
@@ -142,7 +142,7 @@ cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: bench, coverage and mutants through sign-off, unit tests, own simulations, the flow through global placement, the floorplan check and the early sign-off run (19.7 minutes at `d8559a9` with `-j 4` on a machine shared with run 15) |
+| `make test` | the test command of CI: bench, coverage and mutants through sign-off, unit tests, own simulations, the flow through global placement, the floorplan check and the early sign-off run (16.8 minutes at `354ee59` with `-j 4`) |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/walvis_rch.toml --only lock,design,bench`, `--only coverage` and `--only mutants` |
 | `make units` | unit tests of every engine unit, the top and the review cases |
 | `make sim` | rate-switch and four-state reset simulations on the RTL |
