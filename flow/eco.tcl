@@ -29,6 +29,12 @@ if { $::env(MODE) eq "route" } {
 # and its shapes on every layer kept its supply pin off the grid (PSM-0069).
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe_p_8 */sky130_fd_sc_hd__probec_p_8 */sky130_fd_sc_hd__lpflow_*}]
 
+# Slew and antenna repair of a routed round's layout (MODE=fix)
+if { $::env(MODE) eq "fix" } {
+  source flow/eco_fix.tcl
+  exit
+}
+
 # Constraints after the parasitics, as sign-off reads them
 # The port budgets take their reference register from the clock arrivals at
 # the time the SDC is read. Read before the SPEF, the first round's session

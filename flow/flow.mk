@@ -13,7 +13,7 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
 	SRAM_VIEWS=$(FLOW_VIEWS) NUM_CORES=$(FLOW_CORES)
 
-.PHONY: synth floorplan gplace place cts groute route final eco eco-rounds views clean-synth clean-floorplan clean-place clean-groute clean-route
+.PHONY: synth floorplan gplace place cts groute route final eco eco-fix eco-rounds views clean-synth clean-floorplan clean-place clean-groute clean-route
 
 $(FLOW_VIEW_FILES) &: flow/views.sh
 	sh flow/views.sh $(FLOW_VIEWS)
@@ -78,17 +78,33 @@ eco: $(if $(filter base,$(ECO_FROM)),final) $(FLOW_VIEW_FILES) $(ECO_SPEFS)
 	$(ECO_ENV) MODE=route IN=$(ECO_RESULTS)/eco_grt.odb openroad -exit -log $(ECO_LOGS)/eco_route.log flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# The signed-off layout: round one repairs the base layout. A second round
-# (ECO_FINAL=eco2) repairs what round one's routing left, against round one's
-# extraction; in run 12 sign-off read it worse than round one (setup -0.195 ns,
-# 3 antenna nets, 266 slew pins), so the signed-off layout is round one's.
-ECO_FINAL ?= eco
+# Repair of a routed round (variant fix)
+# One session removes the antenna diodes of SRAM input nets, buffers those
+# pins and repairs the nets still over 0.45 ns at ss; a second routes the
+# changed nets; both read sign-off's extraction of the round's layout.
+eco-fix: $(FLOW_VIEW_FILES) $(ECO_SPEFS)
+	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
+	rm -f $(ECO_RESULTS)/eco_changes.txt
+	$(ECO_ENV) MODE=fix IN=$(ECO_INPUT)/6_final.odb openroad -exit -log $(ECO_LOGS)/eco_fix.log flow/eco.tcl
+	$(ECO_ENV) MODE=route IN=$(ECO_RESULTS)/eco_grt.odb openroad -exit -log $(ECO_LOGS)/eco_route.log flow/eco.tcl
+	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# The signed-off layout: round one repairs the base layout, and the repair
+# pass (variant fix) mends the slew and antenna misses that the round's
+# routing left (run 15). A second full round (ECO_FINAL=eco2) repairs what
+# round one's routing left, against round one's extraction; in run 12
+# sign-off read it worse than round one (setup -0.195 ns, 3 antenna nets,
+# 266 slew pins), so it is not used.
+ECO_FINAL ?= fix
 ECO_FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/walvis_rch/$(ECO_FINAL)
 
 eco-rounds:
 	$(MAKE) --no-print-directory eco ECO_FROM=base ECO_VARIANT=eco
 ifeq ($(ECO_FINAL),eco2)
 	$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2
+endif
+ifeq ($(ECO_FINAL),fix)
+	$(MAKE) --no-print-directory eco-fix ECO_FROM=eco ECO_VARIANT=fix
 endif
 
 # Hand-off views: GDS, LEF, netlists, Liberty and SPEF a corner, SDC a mode

@@ -3,11 +3,11 @@ include = "signoff/walvis_rch.limits.toml"
 design = "design.json"
 patience = 4
 
-# The signed-off layout is the ECO round's (variant eco); the flow extracts
-# the base layout with -D variant=base before that round, and the round's
-# layout with -D variant=eco before a second round (variant eco2).
+# The signed-off layout is the repair pass's (variant fix) on the ECO round's
+# layout. The flow extracts the base layout with -D variant=base before that
+# round, and the round's layout with -D variant=eco before the repair pass.
 [vars]
-variant = "eco"
+variant = "fix"
 
 [files]
 synth = "build/flow/results/sky130hd/walvis_rch/base/1_2_yosys.v"

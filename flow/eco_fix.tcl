@@ -1,0 +1,250 @@
+# Slew and antenna repair on the routed block, sourced by flow/eco.tcl with MODE=fix
+
+# The ECO round's routing added antenna diodes after its slew repair. On
+# run 15's final layout that left one antenna net and 29 slew pins at ss:
+# - SRAM input nets carried up to 70 diodes, because the SRAM views give a
+#   pin a gate area of only 0.06 um2 and a long met3 run to it broke the
+#   ratio. The diodes' load then slowed the net to 0.65 ns.
+# - A few logic drivers read 0.50 to 0.56 ns on routed wires.
+# This pass edits only those nets. Each SRAM input net with diodes, or with
+# its pin over 0.4 ns, loses its diodes and gets a buf_16 at the pin, whose
+# input has 25 times the SRAM pin's gate area (1.485 against 0.06 um2). Tie
+# cells' nets are left as they are. Every other net over 0.45 ns gets a
+# stronger driver of the same function, or a buf_8 at its driver.
+# Only new and resized cells are legalized, only the changed nets lose their
+# wires, and flow/eco_route.tcl routes them in a session of its own.
+
+set sram_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set slew_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
+set diode_master sky130_fd_sc_hd__diode_2
+
+eco_parasitics
+set ::clock_tree_built 1
+read_sdc constraints/full.sdc
+report_worst_slack -max
+report_worst_slack -min
+set connections [eco_connections]
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+remove_fillers
+source flow/pre_global_route.tcl
+global_route -start_incremental
+
+proc fix_slew { iterm } {
+  return [eco_slew [eco_sta_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]]
+}
+
+proc fix_is_diode { iterm } {
+  return [expr { [[[$iterm getInst] getMaster] getName] eq $::diode_master }]
+}
+
+# Worst slew over a net's loads, diodes left out
+proc fix_net_slew { net } {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] && ![fix_is_diode $iterm] } {
+      set worst [expr { max($worst, [fix_slew $iterm]) }]
+    }
+  }
+  return $worst
+}
+
+proc fix_remove_diodes { net } {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if { [fix_is_diode $iterm] } {
+      odb::dbInst_destroy [$iterm getInst]
+      incr count
+    }
+  }
+  return $count
+}
+
+# Point just outside the macro edge nearest to a pin, as flow/sram_buffers.tcl
+# places the read-data buffers
+proc fix_macro_pin_point { iterm } {
+  set macro [[$iterm getInst] getBBox]
+  lassign [eco_pin_location $iterm] x y
+  set gaps [list [expr { $x - [$macro xMin] }] west [expr { [$macro xMax] - $x }] east \
+    [expr { $y - [$macro yMin] }] south [expr { [$macro yMax] - $y }] north]
+  switch [lindex [lsort -real -stride 2 -index 0 $gaps] 1] {
+    west { set x [expr { [$macro xMin] - 9000 }] }
+    east { set x [expr { [$macro xMax] + 9000 }] }
+    south { set y [expr { [$macro yMin] - 9000 }] }
+    north { set y [expr { [$macro yMax] + 6000 }] }
+  }
+  return [list $x $y]
+}
+
+# SRAM input nets
+set sram_pins {}
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { ![$iterm isInputSignal] || $net eq "NULL" } {
+      continue
+    }
+    if { [sta::is_clock [get_pins [eco_sta_name [$iterm getName]]]] } {
+      continue
+    }
+    set driver [eco_driver $net]
+    if { $driver eq "NULL" || [[[$driver getInst] getMaster] getName] eq "sky130_fd_sc_hd__conb_1" } {
+      continue
+    }
+    set diodes 0
+    foreach other [$net getITerms] {
+      incr diodes [fix_is_diode $other]
+    }
+    set slew [fix_slew $iterm]
+    if { $diodes > 0 || $slew > 0.4 } {
+      lappend sram_pins [list $iterm $slew $diodes]
+    }
+  }
+}
+set count 0
+set removed 0
+foreach entry $sram_pins {
+  lassign $entry iterm slew diodes
+  set net [$iterm getNet]
+  incr removed [fix_remove_diodes $net]
+  set name fix_sram_buffer_$count
+  lassign [fix_macro_pin_point $iterm] x y
+  eco_insert $net $sram_buffer [list $iterm] {} $name $x $y
+  incr count
+  utl::report [format "ECO: %s (net %s, %d diodes, %.3f ns) buffered at the pin" \
+    [$iterm getName] [$net getName] $diodes $slew]
+}
+utl::report "ECO: $count SRAM input pins buffered, $removed diodes removed from their nets"
+eco_refresh $connections
+
+# Other nets over 0.45 ns at any corner
+set_max_transition 0.45 [current_design]
+set nets {}
+foreach name [eco_slew_violators "after the SRAM inputs"] {
+  set pin [get_pins -quiet $name]
+  if { $pin eq "" || [sta::is_clock $pin] } {
+    utl::warn FLW 63 "ECO: $name is a port or a clock pin, left to sign-off"
+    continue
+  }
+  set net [eco_pin_net $pin $name]
+  if { $net ne "NULL" } {
+    dict set nets [$net getName] $net
+  }
+}
+set resized 0
+set buffered 0
+dict for {name net} $nets {
+  set driver [eco_driver $net]
+  if { $driver eq "NULL" } {
+    utl::warn FLW 63 "ECO: net $name has no driver, left to sign-off"
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  set slew [fix_net_slew $net]
+
+  # Stronger driver of the same function, the smallest that reaches 0.4 ns
+  if { [regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $master -> family size] } {
+    set sizes {}
+    foreach cell [get_lib_cells -quiet */${family}_*] {
+      if { [regexp "^${family}_(\\d+)\$" [get_name $cell] -> other] && $other > $size } {
+        dict set sizes $other [get_name $cell]
+      }
+    }
+    foreach other [lsort -integer [dict keys $sizes]] {
+      replace_cell [get_cells [eco_sta_name [$inst getName]]] [lindex [get_lib_cells */[dict get $sizes $other]] 0]
+      if { [fix_net_slew $net] <= 0.4 } {
+        break
+      }
+    }
+    if { [dict size $sizes] } {
+      incr resized
+    }
+  }
+
+  # A buffer at the driver takes every load
+  if { [fix_net_slew $net] > 0.4 } {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    lassign [eco_outside {*}[eco_pin_location $driver]] x y
+    eco_insert $net $slew_buffer $loads [$net getBTerms] fix_slew_buffer_$buffered $x $y
+    incr buffered
+  }
+  utl::report [format "ECO: net %s, driver %s %s -> %s, slew %.3f -> %.3f ns" $name [$inst getName] \
+    $master [[$inst getMaster] getName] $slew [fix_net_slew [$driver getNet]]]
+}
+utl::report "ECO: $resized drivers resized, $buffered buffers at a driver"
+eco_refresh $connections
+eco_slew_violators "after repair"
+
+# Timing of every mode after the edits
+foreach mode {full legacy shift capture} {
+  read_sdc constraints/$mode.sdc
+  utl::report "ECO: $mode mode after the edits"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+read_sdc constraints/full.sdc
+
+# Legalize new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set intended($name) [$inst getLocation]
+  if { [info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+    && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Cells that legalization moved more than 20 um from where this pass put them
+set far 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  lassign $intended($name) x0 y0
+  lassign [$inst getLocation] x1 y1
+  set moved [expr { (abs($x1 - $x0) + abs($y1 - $y0)) / 1000.0 }]
+  if { $moved > 20 } {
+    utl::report [format "ECO: %s moved %.1f um in legalization" $name $moved]
+    incr far
+  }
+}
+utl::report "ECO: $far cells moved more than 20 um in legalization"
+
+# Wires of the changed nets only
+eco_record_changes $connections
+set changed [eco_changed net]
+set destroyed 0
+foreach name $changed {
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    continue
+  }
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+  set iterm [lindex [$net getITerms] 0]
+  if { $iterm ne "" } {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+utl::report "ECO: [llength $changed] nets changed, $destroyed wires destroyed"
+global_route -end_incremental
+write_db $::env(OUT)/eco_grt.odb
