@@ -9,8 +9,8 @@
 # This pass edits only those nets. Each SRAM input net with diodes, or with
 # its pin over 0.4 ns, loses its diodes and gets a buf_16 at the pin, whose
 # input has 25 times the SRAM pin's gate area (1.485 against 0.06 um2). Tie
-# cells' nets are left as they are. Every other net over 0.45 ns gets a
-# stronger driver of the same function, or a buf_8 at its driver.
+# cells' nets are left as they are. Every other net over 0.48 ns gets a
+# stronger driver of the same function, or a buffer at its driver.
 # Only new and resized cells are legalized, only the changed nets lose their
 # wires, and flow/eco_route.tcl routes them in a session of its own.
 
@@ -122,69 +122,122 @@ foreach entry $sram_pins {
 utl::report "ECO: $count SRAM input pins buffered, $removed diodes removed from their nets"
 eco_refresh $connections
 
-# Other nets over 0.45 ns at any corner
-set_max_transition 0.45 [current_design]
-set nets {}
-foreach name [eco_slew_violators "after the SRAM inputs"] {
-  set pin [get_pins -quiet $name]
-  if { $pin eq "" || [sta::is_clock $pin] } {
-    utl::warn FLW 63 "ECO: $name is a port or a clock pin, left to sign-off"
-    continue
+# Other nets over 0.48 ns at any corner
+# Sign-off's extraction is what sign-off reads, so the margin only covers the
+# estimate of a net that this pass changes. In the first try of this pass a
+# margin of 0.45 ns took 246 nets, and a buf_8 after an a222oi_1 (which has no
+# stronger size) raised its slew from 0.51 to 0.65 ns, since the buffer's input
+# was a larger load than the net it took over.
+set threshold 0.48
+set_max_transition $threshold [current_design]
+
+# A buffer at the driver, of the size that gives the lowest worst slew on
+# the driver's net and its own, kept only where that is 0.02 ns lower than
+# without it
+proc fix_buffer_at_driver { net driver } {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
   }
-  set net [eco_pin_net $pin $name]
-  if { $net ne "NULL" } {
-    dict set nets [$net getName] $net
+  set ports [$net getBTerms]
+  lassign [eco_outside {*}[eco_pin_location $driver]] x y
+  set best_slew [expr { [fix_net_slew $net] - 0.02 }]
+  set best ""
+  foreach size {2 4 8} {
+    set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_$size]
+    set inst [eco_insert $net $master $loads $ports fix_slew_buffer_try $x $y]
+    set out [[$inst findITerm X] getNet]
+    set slew [expr { max([fix_net_slew $net], [fix_net_slew $out]) }]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    foreach bterm $ports {
+      $bterm disconnect
+      $bterm connect $net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out
+    eco_estimate [list [$net getName]]
+    if { $slew < $best_slew } {
+      set best_slew $slew
+      set best $master
+    }
   }
+  if { $best eq "" } {
+    return ""
+  }
+  incr ::buffered
+  return [eco_insert $net $best $loads $ports fix_slew_buffer_$::buffered $x $y]
 }
+
 set resized 0
 set buffered 0
-dict for {name net} $nets {
-  set driver [eco_driver $net]
-  if { $driver eq "NULL" } {
-    utl::warn FLW 63 "ECO: net $name has no driver, left to sign-off"
-    continue
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  set nets {}
+  foreach name [eco_slew_violators "pass $pass"] {
+    set pin [get_pins -quiet $name]
+    if { $pin eq "" || [sta::is_clock $pin] } {
+      utl::warn FLW 63 "ECO: $name is a port or a clock pin, left to sign-off"
+      continue
+    }
+    set net [eco_pin_net $pin $name]
+    if { $net ne "NULL" } {
+      dict set nets [$net getName] $net
+    }
   }
-  set inst [$driver getInst]
-  set master [[$inst getMaster] getName]
-  set slew [fix_net_slew $net]
+  if { [dict size $nets] == 0 } {
+    break
+  }
+  dict for {name net} $nets {
+    set driver [eco_driver $net]
+    if { $driver eq "NULL" } {
+      utl::warn FLW 63 "ECO: net $name has no driver, left to sign-off"
+      continue
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    set slew [fix_net_slew $net]
 
-  # Stronger driver of the same function, the smallest that reaches 0.4 ns
-  if { [regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $master -> family size] } {
-    set sizes {}
-    foreach cell [get_lib_cells -quiet */${family}_*] {
-      if { [regexp "^${family}_(\\d+)\$" [get_name $cell] -> other] && $other > $size } {
-        dict set sizes $other [get_name $cell]
+    # Stronger driver of the same function, the smallest that reaches 0.4 ns
+    if { [regexp {^(sky130_fd_sc_hd__\w+?)_(\d+)$} $master -> family size] } {
+      set sizes {}
+      foreach cell [get_lib_cells -quiet */${family}_*] {
+        if { [regexp "^${family}_(\\d+)\$" [get_name $cell] -> other] && $other > $size } {
+          dict set sizes $other [get_name $cell]
+        }
+      }
+      foreach other [lsort -integer [dict keys $sizes]] {
+        replace_cell [get_cells [eco_sta_name [$inst getName]]] [lindex [get_lib_cells */[dict get $sizes $other]] 0]
+        if { [fix_net_slew $net] <= 0.4 } {
+          break
+        }
+      }
+      if { [dict size $sizes] } {
+        incr resized
       }
     }
-    foreach other [lsort -integer [dict keys $sizes]] {
-      replace_cell [get_cells [eco_sta_name [$inst getName]]] [lindex [get_lib_cells */[dict get $sizes $other]] 0]
-      if { [fix_net_slew $net] <= 0.4 } {
-        break
-      }
-    }
-    if { [dict size $sizes] } {
-      incr resized
-    }
-  }
 
-  # A buffer at the driver takes every load
-  if { [fix_net_slew $net] > 0.4 } {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if { [$iterm isInputSignal] } {
-        lappend loads $iterm
+    set after [fix_net_slew $net]
+    set how ""
+    if { $after > 0.4 } {
+      set buffer [fix_buffer_at_driver $net $driver]
+      if { $buffer ne "" } {
+        set after [expr { max([fix_net_slew $net], [fix_net_slew [[$buffer findITerm X] getNet]]) }]
+        set how ", [[$buffer getMaster] getName] at the driver"
       }
     }
-    lassign [eco_outside {*}[eco_pin_location $driver]] x y
-    eco_insert $net $slew_buffer $loads [$net getBTerms] fix_slew_buffer_$buffered $x $y
-    incr buffered
+    utl::report [format "ECO: net %s, driver %s %s -> %s%s, slew %.3f -> %.3f ns" $name [$inst getName] \
+      $master [[$inst getMaster] getName] $how $slew $after]
   }
-  utl::report [format "ECO: net %s, driver %s %s -> %s, slew %.3f -> %.3f ns" $name [$inst getName] \
-    $master [[$inst getMaster] getName] $slew [fix_net_slew [$driver getNet]]]
+  eco_refresh $connections
 }
 utl::report "ECO: $resized drivers resized, $buffered buffers at a driver"
-eco_refresh $connections
-eco_slew_violators "after repair"
+set_max_transition 0.5 [current_design]
+eco_slew_violators "at the 0.5 ns limit after repair"
 
 # Timing of every mode after the edits
 foreach mode {full legacy shift capture} {
