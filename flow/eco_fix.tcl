@@ -11,8 +11,9 @@
 # input has 25 times the SRAM pin's gate area (1.485 against 0.06 um2). Tie
 # cells' nets are left as they are. Every other net over 0.48 ns gets a
 # stronger driver of the same function, or a buffer at its driver.
-# Only new and resized cells are legalized, only the changed nets lose their
-# wires, and flow/eco_route.tcl routes them in a session of its own.
+# Only new and resized cells are legalized, only the changed nets and the
+# clock trunks lose their wires, and flow/eco_route.tcl routes them in a
+# session of its own.
 
 set sram_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set slew_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]
@@ -300,5 +301,19 @@ foreach name $changed {
   }
 }
 utl::report "ECO: [llength $changed] nets changed, $destroyed wires destroyed"
+
+# Clock trunk nets under their non-default rule
+# In the first run of this pass the router kept their wires, and sign-off's
+# extraction then found all 50 of them open (none of the others), while the
+# router reported no violation. Routed again from their guides, as in the ECO
+# round's routing session, they came out whole.
+set trunks 0
+foreach net [$block getNets] {
+  if { [$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+    incr trunks
+  }
+}
+utl::report "ECO: wires of $trunks clock trunk nets destroyed"
 global_route -end_incremental
 write_db $::env(OUT)/eco_grt.odb

@@ -80,14 +80,17 @@ eco: $(if $(filter base,$(ECO_FROM)),final) $(FLOW_VIEW_FILES) $(ECO_SPEFS)
 
 # Repair of a routed round (variant fix)
 # One session removes the antenna diodes of SRAM input nets, buffers those
-# pins and repairs the nets still over 0.45 ns at ss; a second routes the
+# pins and repairs the nets still over 0.48 ns at ss; a second routes the
 # changed nets; both read sign-off's extraction of the round's layout.
+# Sign-off's extraction of the result ends the stage, because its check
+# finds nets that the router left open (50 clock trunks in the first run).
 eco-fix: $(FLOW_VIEW_FILES) $(ECO_SPEFS)
 	mkdir -p $(ECO_RESULTS) $(ECO_LOGS)
 	rm -f $(ECO_RESULTS)/eco_changes.txt
 	$(ECO_ENV) MODE=fix IN=$(ECO_INPUT)/6_final.odb openroad -exit -log $(ECO_LOGS)/eco_fix.log flow/eco.tcl
 	$(ECO_ENV) MODE=route IN=$(ECO_RESULTS)/eco_grt.odb openroad -exit -log $(ECO_LOGS)/eco_route.log flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+	signoff run signoff/walvis_rch.toml -D variant=$(ECO_VARIANT) --only parasitics --out build/signoff/$(ECO_VARIANT)_parasitics -j $(FLOW_CORES)
 
 # The signed-off layout: round one repairs the base layout, and the repair
 # pass (variant fix) mends the slew and antenna misses that the round's
