@@ -1414,6 +1414,13 @@ put a buffer on many nets, and their nets were to be left to the slew margin. At
 placed reads up to 27% less slew and 28% less load than as routed, which is where the 30% margin came from. As built,
 the routed extraction decides and the ECO stage repairs what it reads over 0.45 ns.
 
+The ECO stage's own routing adds antenna diodes after its slew repair, and on run 15 that left 29 pins over 0.5 ns at
+ss and one antenna net, most of them on SRAM input nets. A repair pass after the ECO round (``flow/eco_fix.tcl``)
+therefore reads sign-off's extraction of the round's layout once more. Each SRAM input net with diodes, or with its pin
+over 0.4 ns, loses its diodes and gets a ``buf_16`` at the pin, whose input has 25 times the SRAM pin's gate area. Every
+other net over 0.48 ns gets a stronger driver, or a buffer at its driver. Only the changed nets are routed again
+(runs/r16).
+
 Power and IR drop
 -----------------
 

@@ -143,3 +143,12 @@ otherwise. A dash means the stage was not reached. ``signoff.csv`` holds the mai
      - 0
      - 0 router, 1 antenna net
      - 1.32 (cells, sign-off's figure)
+   * - 16 repair pass on run 15's final layout
+     - ``c3914bb`` repair pass and sign-off, on run 15's layout
+     - final layout to GDS, whole sign-off: fails on 4 slew pins at ss (2 nets)
+     - +0.081 (signed-off extraction, every mode and corner)
+     - 0
+     - +0.053 (every mode and corner)
+     - 0
+     - 0 router, 0 antenna
+     - 1.31 (cells, sign-off's figure)

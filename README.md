@@ -11,103 +11,106 @@ the review findings in [doc/design_review.rst](doc/design_review.rst) and the no
 
 ![routed layout](runs/layout.png)
 
-*Run 15's final layout, 2925.60 x 1828.50 um: the six SRAMs in two rows along the north and south edges, the logic
+*Run 16's final layout, 2925.60 x 1828.50 um: the six SRAMs in two rows along the north and south edges, the logic
 between them, and the clock wiring on met3 and met4 in red.*
 
-**The design is not signed off, and release 1.0 has not been made.** Run 15 built the first final layout with the
-scripted clock trees: the ECO stage, the project's own checks and the whole sign-off run on run 14's routed base
-layout. Its verdict is `SIGNOFF FAIL`: 27 groups pass, and two fail, one antenna net and slew on 29 pins at ss,
-mostly on long nets into SRAM pins (listed in `signoff/pending`). Setup and hold are met in every mode at every
-corner, the insertion cap is met with 2.84 ns at ss from every clock pin, and every own check passes except the
-routed rate-switch phase. The base layout
-came from run 14's clean `make signoff`, so this layout was not made by one clean run.
+**The design is not signed off, and release 1.0 has not been made.** Run 16 is a repair pass on run 15's final layout:
+it buffered 54 SRAM input pins, took 1,079 antenna diodes off their nets and repaired 33 more nets, and routed only
+what it changed. Its sign-off verdict is `SIGNOFF FAIL`, and one item is still over its limit: slew on 4 pins of 2
+nets at ss, worst 0.520 ns against 0.5 ns (`signoff/pending`). The verdict also lists antenna as failed, only because
+`signoff/pending` still carried run 15's antenna row at the run's commit. The item itself found no net over the rule,
+and the row is gone now. The antenna net of run 15 is gone, and 29 slew pins fell to 4. Setup and hold are met in
+every mode at every corner, the insertion cap is met with 2.835 ns at ss from every clock pin, and every own check
+passes except the routed rate-switch phase. The layout came from three runs (run 14's base layout, run 15's ECO round
+and run 16's pass), not from one clean `make signoff`.
 
 ## Targets and measured results
 
-Layout figures come from run 15's final layout: run 14's base layout (a clean `make signoff` of `c3b0f3b`, whose
-flow and constraints differ from `8783849` in comments only) taken through the ECO stage and sign-off by `make
-signoff` at `8783849`, and read by `make own-checks` at `1b8c633` and by `signoff run signoff/walvis_rch.toml`
-([runs/r15](runs/r15_final_layout.rst)). Bench, coverage and mutant figures come from the same sign-off run and from
-CI. Figures at ss are at 1.60 V and 100 C.
+Layout figures come from run 16's final layout ([runs/r16](runs/r16_repair_pass.rst)): run 14's base layout (a
+clean `make signoff` of `c3b0f3b`), run 15's ECO round at `8783849`, and the repair pass `make eco-fix` at `c3914bb`,
+read by `make own-checks` and `signoff run signoff/walvis_rch.toml` at `c3914bb`. Bench, coverage and mutant figures
+come from the same sign-off run and from CI. Figures at ss are at 1.60 V and 100 C.
 
 | Target | Required | Measured | Status | Source |
 |---|---|---|---|---|
 | Symbol rate, full rate | >= 166.6 Msymbol/s | 166.67 Msymbol/s | met | sign-off bench, `test=workload` |
-| Bench runs | all pass | 18 of 18 items on the RTL, 24 of 24 on the synthesized and the final netlists | met | run 15 |
-| Coverage | 90% of lines and branches | 98.3% of lines, 97.2% of branches | met | CI; run 15 passes the same item |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | met | CI; run 15 passes the same item |
-| Rate switches, RTL | 200 each way, phases >= 6.0 ns, switch within 8 clk_lo cycles | 200 each way, 6.000 ns; seeds 1 to 30 pass | met | `make rate-switch` (CI and run 15 run seed 1) |
-| Rate switches, routed clock path | as above, at ss and ff | 200 each way, switches within 3.19 clk_lo cycles, shortest phase 5.957 ns at the clk_rc far sink at ss (5.964 ns at ff), the same in steady running | open | `make rate-switch-gate`, run 15 |
-| Four-state reset | no unknown control output | 0 unknown in 783 checks | met | `make reset-x`, run 15 |
-| Scan shift | every chain shifts | 16 chains of 1,680 or 1,681 flops, no mismatch in 28,462 bits | met | run 15 final netlist |
-| Setup at ss | no violation | met in full, legacy and shift mode at ss, tt and ff, worst slack +0.076 ns | met | run 15 |
-| Hold at ss and ff | no violation | met in full, legacy and shift mode at ss, tt and ff, output hold included, worst slack +0.052 ns | met | run 15 |
-| Capture-mode hold (R2-6) | no violation | +0.441 ns at ss, +0.034 ns at ff | met | run 15 |
-| Insertion delay | <= 3.2 ns | 2.839 ns from clk_hi and from clk_lo, 2.594 ns from scan_clk, 1.340 ns from aclk at ss; 1.654 ns at tt and 1.145 ns at ff at most | met | run 15 |
-| Skew, clk_rc and aclk | <= 0.6 ns | clk_rc 0.420 ns at ss, 0.263 ns at tt, 0.181 ns at ff, SRAM clock pins included; aclk 0.022 ns | met | run 15 |
-| Full/legacy insertion difference at port registers | <= 0.25 ns | -0.009 ns at ss, -0.007 ns at tt, -0.006 ns at ff | met | run 15 |
-| Static IR drop | <= 3% a rail (limit of sign-off 5%) | 1.21% on VDD and 1.11% on VSS | met | run 15 |
+| Bench runs | all pass | 18 of 18 items on the RTL, 24 of 24 items on the synthesized and the final netlists | met | run 16 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.2% of branches | met | CI; run 16 passes the same item |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | met | CI; run 16 passes the same item |
+| Rate switches, RTL | 200 each way, phases >= 6.0 ns, switch within 8 clk_lo cycles | 200 each way, 6.000 ns; seeds 1 to 30 pass | met | `make rate-switch` (CI and run 16 run seed 1) |
+| Rate switches, routed clock path | as above, at ss and ff | 200 each way, switches within 3.19 clk_lo cycles, shortest phase 5.957 ns at the clk_rc far sink at ss (5.963 ns at ff), the same in steady running | open | `make rate-switch-gate`, run 16 |
+| Four-state reset | no unknown control output | 0 unknown in 783 checks | met | `make reset-x`, run 16 |
+| Scan shift | every chain shifts | 16 chains of 1,680 or 1,681 flops, no mismatch in 28,462 bits | met | run 16 final netlist |
+| Setup at ss | no violation | met in full, legacy and shift mode at ss, tt and ff, worst slack +0.081 ns | met | run 16 |
+| Hold at ss and ff | no violation | met in full, legacy and shift mode at ss, tt and ff, output hold included, worst slack +0.053 ns | met | run 16 |
+| Capture-mode hold (R2-6) | no violation | +0.443 ns at ss, +0.035 ns at ff | met | run 16 |
+| Insertion delay | <= 3.2 ns | 2.835 ns from clk_hi and from clk_lo, 2.590 ns from scan_clk, 1.342 ns from aclk at ss; 1.652 ns at tt and 1.144 ns at ff at most | met | run 16 |
+| Skew, clk_rc and aclk | <= 0.6 ns | clk_rc 0.411 ns at ss, 0.259 ns at tt, 0.179 ns at ff, SRAM clock pins included; aclk 0.022 ns | met | run 16 |
+| Full/legacy insertion difference at port registers | <= 0.25 ns | -0.009 ns at ss, -0.007 ns at tt, -0.006 ns at ff | met | run 16 |
+| Static IR drop | <= 3% a rail (limit of sign-off 5%) | 1.21% on VDD and 1.11% on VSS | met | run 16 |
 | Global route | no overflow | 0 | met | run 14 |
-| Floorplan targets | channels, pins, orientation, chains, clock taps off the macros | 125 checks pass, every macro channel 45 um or more, chains of 1,680 to 1,681 | met | run 15 |
-| Routing and LVS | clean | sign-off's routing (6 of 6) and LVS (12 of 12) items pass | met | run 15 |
-| Antennas | clean | one net over the rule, 8955 against 8877 on met3 at an SRAM address pin | open | run 15 |
-| DRC of the GDS | clean | sign-off's DRC items pass (3 of 3), the SRAMs as black boxes | met | run 15 |
-| Equivalence of the final netlist | every register proved | 6 of 6 equivalence items pass (compared with scan_en at 0) | met | run 15 |
-| Power on the workload | grid sized for 85 mA a rail | 269.3 mW on the workload; sign-off's power items pass (6 of 6) and IR holds | met | run 15 |
-| Slew and capacitance | Liberty and SDC limits | 29 pins over 0.5 ns at ss, the worst 0.652 ns at an SRAM write-data pin; tt and ff pass | open | run 15 |
-| Clock slew at tt | <= 150 ps | sign-off's clock items pass (21 of 21); worst clock pin 0.133 ns at tt by the ECO stage's read | met | run 15 |
-| Die area | at most 5,350,000 um2 | 2925.60 x 1828.50 um, 5,349,460 um2 | met | run 15 |
-| Placed instances | about 37,000 (an estimate) | estimate corrected to about 76,000 synthesized and 91,500 routed cells (doc/plan.rst, Size); run 15 has 76,168 synthesized cells and 87,702 routed instances without taps and fill | estimate corrected | run 15 |
+| Floorplan targets | channels, pins, orientation, chains, clock taps off the macros | 126 checks pass, every macro channel 45 um or more, chains of 1,680 to 1,681 | met | run 16 |
+| Routing and LVS | clean | sign-off's routing (6 of 6) and LVS (12 of 12) items pass | met | run 16 |
+| Antennas | clean | sign-off's antenna item passes; the router's checker finds no net over the rule | met | run 16 |
+| DRC of the GDS | clean | sign-off's DRC items pass (3 of 3), the SRAMs as black boxes | met | run 16 |
+| Equivalence of the final netlist | every register proved | 6 of 6 equivalence items pass (compared with scan_en at 0) | met | run 16 |
+| Power on the workload | grid sized for 85 mA a rail | 269.4 mW on the workload; sign-off's power items pass (6 of 6) and IR holds | met | run 16 |
+| Slew and capacitance | Liberty and SDC limits | 4 pins over 0.5 ns at ss on 2 nets, worst 0.520 ns; tt and ff pass; capacitance passes | open | run 16 |
+| Clock slew at tt | <= 150 ps | sign-off's clock items pass (21 of 21) | met | run 16 |
+| Die area | at most 5,350,000 um2 | 2925.60 x 1828.50 um, 5,349,460 um2 | met | run 16 |
+| Placed instances | about 37,000 (an estimate) | estimate corrected to about 76,000 synthesized and 91,500 routed cells (doc/plan.rst, Size), counted on run 15; run 16 added 65 cells and removed 1,079 diodes | estimate corrected | run 15, run 16 |
 
 ## Closed and open
 
-Closed, on run 15's final layout where a layout is concerned: the specification, interface document and review
+Closed, on run 16's final layout where a layout is concerned: the specification, interface document and review
 table; the reference model and its cases; the full-size RTL of every unit; the sign-off bench with its throughput
 figure, coverage and mutants, the review-case tests and the unit tests; the rate-switch, four-state reset, scan
 shift, clock measurement, capture-hold and routed rate-switch scripts; constraints for the three modes and capture;
 the flow to GDS with scripted floorplan, pins, power grid, scan, SRAM read-data buffers, clock roots, the scripted
-spine and H-tree clock trees and antenna repair, and the ECO stage; timing in every mode at every corner, shift and
-capture hold included; the clock insertion cap (2.84 ns at ss against 3.2 ns), clk_rc and aclk skew, port-register
-balance, the floorplan and scan targets; equivalence, LVS, DRC, routing, IR drop and the gate-level bench of the final
-layout.
+spine and H-tree clock trees and antenna repair, the ECO stage and its repair pass; timing in every mode at every
+corner, shift and capture hold included; the clock insertion cap (2.835 ns at ss against 3.2 ns), clk_rc and aclk
+skew, port-register balance, the floorplan and scan targets; antennas, equivalence, LVS, routing, IR drop and the
+gate-level bench of the final layout.
 
 Open:
 
-- Sign-off of the final layout fails on two items (`signoff/pending`). One antenna net, 0.9% over the rule on met3
-  at an SRAM address pin, which a `buf_8` drives from about 600 um away. Slew on 29 pins at ss: SRAM input nets
-  loaded with dozens of antenna diodes, the worst 0.652 ns at a write-data pin whose ECO wire buffer legalization
-  moved off the SRAM, and nets of weak logic drivers at 0.50 to 0.56 ns, which the ECO stage's 0.05 ns margin did
-  not cover. Neither has been worked on yet. A buffer placed at the SRAM pin would end both the long met3 run and
-  the diode load on these nets, and the weak drivers need sizing; both need a scripted step on the routed database
-  and a new sign-off run (runs/r15).
+- Sign-off of the final layout fails on slew: 4 pins of 2 short nets at ss, 0.520 and 0.510 ns against 0.5 ns
+  (`signoff/pending`). The repair pass upsized the loads of both nets to mend their own output nets, and judged the
+  nets feeding them on a placement estimate against 0.48 ns rather than against its 0.4 ns target for nets it
+  changes. The fix is to hold the input nets of each resized cell to 0.4 ns too, then route and sign off again
+  (about 2.5 hours); it was not started, since it could not end within this working session.
 - The rate-switch phase on the routed clock path: 5.957 ns against 6.0 ns at the clk_rc far sink at ss on run
-  15's final layout. The mux adds no short phase, and the shortfall is the tree's duty-cycle distortion, since the
+  16's final layout. The mux adds no short phase, and the shortfall is the tree's duty-cycle distortion, since the
   requirement's 6.0 ns is exactly half a clk_hi period (tests/rate_switch_gate/README.rst).
-- One clean `make signoff`. Run 15's layout came from run 14's clean run, resumed after its base layout in a second
-  run, because in one piece the run takes about 7.5 hours.
-- The hand-off views of the final layout are written and each read back once (runs/r15). The read-back fails on one
-  of 1,254 Liberty arcs at ss, `s_axi_rdata[0]`, 33.3 ps off the flat analysis against a 20 ps tolerance (Known
-  weaknesses). The integration figures (`doc/integration_figures.rst`) are remade from run 15.
-- CI passed at `354ee59` in 16.8 minutes on an otherwise idle machine (19.7 minutes at `d8559a9` beside run 15's
-  ECO stage), after the unit tests were made separate targets. Later commits change only documents and run
-  records.
+- One clean `make signoff`. Run 16's layout came from three runs. In one piece the run would take about 9.5 hours:
+  the base layout 4 hours, the ECO stage 3 hours 20 minutes, the repair pass 1 hour 6 minutes and sign-off 80 minutes.
+- The hand-off views of run 16's final layout are written and each read back once (runs/r16). The read-back fails on one
+  of 1,254 Liberty arcs at ss, `s_axi_rdata[0]`, 33.4 ps off the flat analysis against a 20 ps tolerance (Known
+  weaknesses). The integration figures (`doc/integration_figures.rst`) are remade from run 16.
+- CI passed at `354ee59` in 16.8 minutes on an otherwise idle machine. The later commits change the ECO stage, its
+  repair pass, documents and run records, none of which CI runs, and CI was not run again on them yet.
 
 Known weaknesses:
 
-- The flow keeps no slew or capacitance margin before routing and buffers no long net at the specification's 500 um.
-  `repair_design -max_wire_length` ended the tree step with signal 11, a 20% margin made the global-route repair far
-  too slow, and a second antenna repair followed by an estimate stopped with EST-0104 (runs/r13). The ECO stage's
-  repair to 0.45 ns on sign-off's extraction is the only margin, and it met 4,470 pins over that in runs 14 and 15.
-- The ECO stage's wire buffers on SRAM address and write-data nets land over the SRAMs, and legalization moves them
-  up to 128 um, to the nearest row (runs/r15). Nothing repairs the nets again after that move.
-- Placement repair takes 55 minutes, detailed routing 2 hours and the ECO stage 3 hours 20 minutes at 8 threads
-  (its routing session 2 hours, half of it in three antenna rounds), so a clean `make signoff` takes about 7.5
-  hours, longer than a working session.
+- The base flow keeps no slew or capacitance margin before routing and buffers no long net at the specification's
+  500 um. `repair_design -max_wire_length` ended the tree step with signal 11, a 20% margin made the global-route
+  repair far too slow, and a second antenna repair followed by an estimate stopped with EST-0104 (runs/r13). The
+  ECO stage's repair to 0.45 ns on sign-off's extraction and the repair pass are the only margins.
+- The base flow's and the ECO stage's wire buffers on SRAM address and write-data nets land over the SRAMs, and
+  legalization moves them up to 128 um, to the nearest row (runs/r15). The repair pass mends the nets that this
+  leaves long (buffers at 54 SRAM pins), but the cause is not fixed in the flow.
+- The ECO round's routing adds antenna diodes after its slew repair and checks no slew afterwards. On run 15 that put
+  up to 76 diodes on an SRAM input net. The repair pass took them off, and routing after it added none.
+- The detailed router, given a routed layout, left all 50 of its kept clock trunk wires open (under their
+  double-width rule) and reported no violation (runs/r16, try 3). The repair pass now routes those nets again from
+  their guides, and its stage ends with sign-off's extraction check, which finds open nets.
+- Placement repair takes 55 minutes, detailed routing 2 hours, the ECO stage 3 hours 20 minutes and the repair pass
+  1 hour 6 minutes at 8 threads, so a clean `make signoff` takes about 9.5 hours, longer than a working session.
 - The free clk_rc tree has 32 taps of at most 126 sinks, against about 400 in the plan, because every tree gets
   32 taps. Nothing checks a built tree's loads and slews before repair (CR-9).
 - `scan_out[10]` hangs on the net that feeds the output buffer of `s_axi_rdata[0]`, because the ECO stage buffers no
-  output port whose driver is already a buffer. The Liberty model's arc to `s_axi_rdata[0]` read 33.3 ps off the flat
-  analysis at ss on run 15's views (34 ps on run 12's).
+  output port whose driver is already a buffer. The Liberty model's arc to `s_axi_rdata[0]` read 33.4 ps off the flat
+  analysis at ss on run 16's views (33.3 ps on run 15's).
 - One mutant survives the bench: the sample buffer's write clock inverted, which changes no output that a port can
   show (tests/cases/README.rst).
 - The SRAMs have typical timing views only, so every figure through them is an estimate with a 10% derate.
@@ -115,7 +118,7 @@ Known weaknesses:
 ## Releases
 
 No release has been made. Release 1.0 is to be the commit whose clean `make signoff` gives this table's figures,
-tagged `v1.0`. Run 15's final layout fails sign-off on the two items above and was not made by one clean run, so no
+tagged `v1.0`. Run 16's final layout fails sign-off on slew at 4 pins and was not made by one clean run, so no
 commit has been tagged.
 
 ## RTL freeze
@@ -135,10 +138,10 @@ OpenROAD-flow-scripts, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilo
 ## Rebuilding
 
 `make signoff` rebuilds everything from a clean checkout: synthesis, floorplan, placement, the scripted clock trees,
-routing, the ECO stage, the project's own checks and the whole sign-off run, at `FLOW_CORES=8 SIGNOFF_CORES=8`
-in runs 14 and 15. There the base layout took 3 hours 57 minutes (run 14), the ECO stage 3 hours 20 minutes and the
-sign-off run, with the own checks beside it, 80 minutes, most of them in its DRC (run 15). `build/` may be a link to a
-cache folder.
+routing, the ECO stage and its repair pass, the project's own checks and the whole sign-off run, at `FLOW_CORES=8
+SIGNOFF_CORES=8` in runs 14 to 16. There the base layout took 3 hours 57 minutes (run 14), the ECO round 3 hours 20
+minutes (run 15), the repair pass 1 hour 6 minutes and the sign-off run, with the own checks beside it, about 80
+minutes, most of them in its DRC (run 16). `build/` may be a link to a cache folder.
 
 | Command | What it does |
 |---|---|
@@ -147,7 +150,8 @@ cache folder.
 | `make units` | unit tests of every engine unit, the top and the review cases |
 | `make sim` | rate-switch and four-state reset simulations on the RTL |
 | `make gplace`, `make place`, `make cts`, `make groute`, `make route`, `make final` | the flow stage by stage under `build/flow/` |
-| `make eco-rounds` | the ECO stage on the routed base layout, against sign-off's extraction of it |
+| `make eco-rounds` | the ECO stage on the routed base layout, against sign-off's extraction of it: the ECO round, then the repair pass |
+| `make eco-fix ECO_FROM=eco ECO_VARIANT=fix` | the repair pass alone, on the ECO round's layout and sign-off's extraction of it |
 | `make signoff` | from a clean build to GDS, the ECO stage, then the whole sign-off run with `make own-checks` beside it |
 | `make own-checks` | on a final layout built already: scan shift, clock metrics, capture hold, the simulations and the floorplan check |
 | `make rate-switch-gate` | the rate-switch simulation on the final netlist's clock path with routed delays at ss and ff |
