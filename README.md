@@ -19,7 +19,7 @@ it buffered 54 SRAM input pins, took 1,079 antenna diodes off their nets and rep
 what it changed. Its sign-off verdict is `SIGNOFF FAIL`, and one item is still over its limit: slew on 4 pins of 2
 nets at ss, worst 0.520 ns against 0.5 ns (`signoff/pending`). The verdict also lists antenna as failed, only because
 `signoff/pending` still carried run 15's antenna row at the run's commit. The item itself found no net over the rule,
-and the row is gone now. The antenna net of run 15 is gone, and 29 slew pins fell to 4. Setup and hold are met in
+and with the row gone (`138c87f`) sign-off's antenna group passes on the same layout. The antenna net of run 15 is gone, and 29 slew pins fell to 4. Setup and hold are met in
 every mode at every corner, the insertion cap is met with 2.835 ns at ss from every clock pin, and every own check
 passes except the routed rate-switch phase. The layout came from three runs (run 14's base layout, run 15's ECO round
 and run 16's pass), not from one clean `make signoff`.
@@ -51,7 +51,7 @@ come from the same sign-off run and from CI. Figures at ss are at 1.60 V and 100
 | Global route | no overflow | 0 | met | run 14 |
 | Floorplan targets | channels, pins, orientation, chains, clock taps off the macros | 126 checks pass, every macro channel 45 um or more, chains of 1,680 to 1,681 | met | run 16 |
 | Routing and LVS | clean | sign-off's routing (6 of 6) and LVS (12 of 12) items pass | met | run 16 |
-| Antennas | clean | sign-off's antenna item passes; the router's checker finds no net over the rule | met | run 16 |
+| Antennas | clean | sign-off's antenna nets item passes, and the whole antenna group at `138c87f` (stale pending row removed); the router's checker finds no net over the rule | met | run 16 |
 | DRC of the GDS | clean | sign-off's DRC items pass (3 of 3), the SRAMs as black boxes | met | run 16 |
 | Equivalence of the final netlist | every register proved | 6 of 6 equivalence items pass (compared with scan_en at 0) | met | run 16 |
 | Power on the workload | grid sized for 85 mA a rail | 269.4 mW on the workload; sign-off's power items pass (6 of 6) and IR holds | met | run 16 |
