@@ -19,10 +19,10 @@ it buffered 54 SRAM input pins, took 1,079 antenna diodes off their nets and rep
 what it changed. Its sign-off verdict is `SIGNOFF FAIL`, and one item is still over its limit: slew on 4 pins of 2
 nets at ss, worst 0.520 ns against 0.5 ns (`signoff/pending`). The verdict also lists antenna as failed, only because
 `signoff/pending` still carried run 15's antenna row at the run's commit. The item itself found no net over the rule,
-and with the row gone (`138c87f`) sign-off's antenna group passes on the same layout. The antenna net of run 15 is gone, and 29 slew pins fell to 4. Setup and hold are met in
-every mode at every corner, the insertion cap is met with 2.835 ns at ss from every clock pin, and every own check
-passes except the routed rate-switch phase. The layout came from three runs (run 14's base layout, run 15's ECO round
-and run 16's pass), not from one clean `make signoff`.
+and with the row gone (`138c87f`) sign-off's antenna group passes on the same layout. The antenna net of run 15 is
+gone, and 29 slew pins fell to 4. Setup and hold are met in every mode at every corner, the insertion cap is met with
+2.835 ns at ss from every clock pin, and every own check passes except the routed rate-switch phase. The layout came
+from three runs (run 14's base layout, run 15's ECO round and run 16's pass), not from one clean `make signoff`.
 
 ## Targets and measured results
 
