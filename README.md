@@ -87,8 +87,8 @@ Open:
 - The hand-off views of run 16's final layout are written and each read back once (runs/r16). The read-back fails on one
   of 1,254 Liberty arcs at ss, `s_axi_rdata[0]`, 33.4 ps off the flat analysis against a 20 ps tolerance (Known
   weaknesses). The integration figures (`doc/integration_figures.rst`) are remade from run 16.
-- CI passed at `354ee59` in 16.8 minutes on an otherwise idle machine. The later commits change the ECO stage, its
-  repair pass, documents and run records, none of which CI runs, and CI was not run again on them yet.
+- CI passed at `138c87f` in 15.9 minutes, from a fresh clone with an empty `HOME`. Later commits change only
+  documents and run records.
 
 Known weaknesses:
 
@@ -145,7 +145,7 @@ minutes, most of them in its DRC (run 16). `build/` may be a link to a cache fol
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: bench, coverage and mutants through sign-off, unit tests, own simulations, the flow through global placement, the floorplan check and the early sign-off run (16.8 minutes at `354ee59` with `-j 4`) |
+| `make test` | the test command of CI: bench, coverage and mutants through sign-off, unit tests, own simulations, the flow through global placement, the floorplan check and the early sign-off run (15.9 minutes at `138c87f` with `-j 4`) |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/walvis_rch.toml --only lock,design,bench`, `--only coverage` and `--only mutants` |
 | `make units` | unit tests of every engine unit, the top and the review cases |
 | `make sim` | rate-switch and four-state reset simulations on the RTL |
