@@ -2,7 +2,7 @@
 
 # The ECO round's routing added antenna diodes after its slew repair. On
 # run 15's final layout that left one antenna net and 29 slew pins at ss:
-# - SRAM input nets carried up to 70 diodes, because the SRAM views give a
+# - SRAM input nets carried up to 76 diodes, because the SRAM views give a
 #   pin a gate area of only 0.06 um2 and a long met3 run to it broke the
 #   ratio. The diodes' load then slowed the net to 0.65 ns.
 # - A few logic drivers read 0.50 to 0.56 ns on routed wires.
@@ -10,7 +10,8 @@
 # its pin over 0.4 ns, loses its diodes and gets a buf_16 at the pin, whose
 # input has 25 times the SRAM pin's gate area (1.485 against 0.06 um2). Tie
 # cells' nets are left as they are. Every other net over 0.48 ns gets a
-# stronger driver of the same function, or a buffer at its driver.
+# stronger driver of the same function, or a buffer at its driver, and so
+# does each net over 0.4 ns that feeds a resized cell.
 # Only new and resized cells are legalized, only the changed nets and the
 # clock trunks lose their wires, and flow/eco_route.tcl routes them in a
 # session of its own.
@@ -175,9 +176,14 @@ proc fix_buffer_at_driver { net driver } {
   return [eco_insert $net $best $loads $ports fix_slew_buffer_$::buffered $x $y]
 }
 
+# A resized cell's larger input pins slow the nets that feed it, and those
+# nets are then routed again like every changed net, so they are held to the
+# 0.4 ns target too. Run 16 judged them against 0.48 ns, and two of them
+# read 0.51 and 0.52 ns at sign-off.
 set resized 0
 set buffered 0
-for { set pass 1 } { $pass <= 2 } { incr pass } {
+set resized_cells {}
+for { set pass 1 } { $pass <= 6 } { incr pass } {
   set nets {}
   foreach name [eco_slew_violators "pass $pass"] {
     set pin [get_pins -quiet $name]
@@ -190,6 +196,23 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
       dict set nets [$net getName] $net
     }
   }
+  set feeding 0
+  foreach inst $resized_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" || [dict exists $nets [$net getName]] } {
+        continue
+      }
+      if { [sta::is_clock [get_pins [eco_sta_name [$iterm getName]]]] } {
+        continue
+      }
+      if { [fix_net_slew $net] > 0.4 } {
+        dict set nets [$net getName] $net
+        incr feeding
+      }
+    }
+  }
+  utl::report "ECO: pass $pass, $feeding nets that feed a resized cell over 0.4 ns"
   if { [dict size $nets] == 0 } {
     break
   }
@@ -222,6 +245,7 @@ for { set pass 1 } { $pass <= 2 } { incr pass } {
       }
       if { [dict size $sizes] } {
         incr resized
+        lappend resized_cells $inst
       }
     }
 

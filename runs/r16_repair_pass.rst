@@ -237,3 +237,24 @@ No release was tagged, since sign-off fails.
 
 *The final layout: the six SRAMs at the corners and the two north and south rows, the logic between them, and the
 clock wiring on met3 and met4 in red. The clock trees are those of run 15 (runs/r15, second picture).*
+
+After the run: the pass's next version
+--------------------------------------
+
+After run 16, ``flow/eco_fix.tcl`` also holds each net that feeds a resized cell to 0.4 ns, over up to six passes.
+Only its edit session was run, once, on run 15's layout and extraction, and stopped at legalization. It was not
+routed or signed off:
+
+.. code-block:: text
+
+   ECO: slew pass 2, 3 pins over the limit
+   ECO: pass 2, 5 nets that feed a resized cell over 0.4 ns
+   ECO: net u_engine1/u_timing_loop/_0568_, driver _2558_ sky130_fd_sc_hd__a31oi_1 -> sky130_fd_sc_hd__a31oi_2, slew 0.410 -> 0.294 ns
+   ECO: slew pass 4, 6 pins over the limit
+   ECO: slew pass 5, 0 pins over the limit
+   ECO: 29 drivers resized, 13 buffers at a driver
+   ECO: slew at the 0.5 ns limit after repair, 0 pins over the limit
+
+It mends ``_0568_``, one of run 16's two nets. The other, ``u_engine0/u_timing_loop/_0452_`` (0.510 ns at
+sign-off), read under 0.4 ns on the session's placement estimate and was left. So the estimate of a net that is
+routed again can read more than 0.1 ns low. The version at ``c3914bb`` made run 16's layout.

@@ -77,8 +77,10 @@ Open:
 - Sign-off of the final layout fails on slew: 4 pins of 2 short nets at ss, 0.520 and 0.510 ns against 0.5 ns
   (`signoff/pending`). The repair pass upsized the loads of both nets to mend their own output nets, and judged the
   nets feeding them on a placement estimate against 0.48 ns rather than against its 0.4 ns target for nets it
-  changes. The fix is to hold the input nets of each resized cell to 0.4 ns too, then route and sign off again
-  (about 2.5 hours); it was not started, since it could not end within this working session.
+  changes. The pass at `HEAD` now holds the nets that feed each resized cell to 0.4 ns too. Its edit session,
+  run once and not routed, mends one of the two nets; the other read under 0.4 ns on the estimate (runs/r16). The
+  version at `c3914bb` made run 16's layout. Routing and sign-off of the new version (about 2.5 hours) were not
+  started, since they could not end within this working session.
 - The rate-switch phase on the routed clock path: 5.957 ns against 6.0 ns at the clk_rc far sink at ss on run
   16's final layout. The mux adds no short phase, and the shortfall is the tree's duty-cycle distortion, since the
   requirement's 6.0 ns is exactly half a clk_hi period (tests/rate_switch_gate/README.rst).
