@@ -89,8 +89,8 @@ Open:
 - The hand-off views of run 16's final layout are written and each read back once (runs/r16). The read-back fails on one
   of 1,254 Liberty arcs at ss, `s_axi_rdata[0]`, 33.4 ps off the flat analysis against a 20 ps tolerance (Known
   weaknesses). The integration figures (`doc/integration_figures.rst`) are remade from run 16.
-- CI passed at `138c87f` in 15.9 minutes, from a fresh clone with an empty `HOME`. Later commits change only
-  documents and run records.
+- CI passed at `138c87f` in 15.9 minutes, from a fresh clone with an empty `HOME`. Later commits change the
+  repair pass, which CI does not run, documents and run records.
 
 Known weaknesses:
 
