@@ -190,7 +190,9 @@ layout, beside the own checks, 71 minutes (``walvis_rch.log``):
 
 The antenna item fails only on its stale pending row, which the run's commit still carried from run 15. Commit
 ``138c87f`` removes the row, and ``signoff run signoff/walvis_rch.toml --only antenna --out build/signoff/antenna16 -j
-4`` at that commit on the same layout then gave ``PASS antenna 1 of 1 items passed`` (``antenna16.log``). The run's figures (``runs/signoff.csv``, written by ``--record``): worst setup slack +0.081 ns
+4`` at that commit on the same layout then gave ``PASS antenna 1 of 1 items passed`` (``antenna16.log``).
+
+The run's figures (``runs/signoff.csv``, written by ``--record``): worst setup slack +0.081 ns
 and worst hold slack +0.053 ns over every mode and corner, IR drop 1.21% on VDD and 1.11% on VSS, 269.4 mW on the
 workload, 1.314 mm2 of cells, 4.340 m of wire.
 
