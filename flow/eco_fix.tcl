@@ -15,6 +15,9 @@
 # Only new and resized cells are legalized, only the changed nets and the
 # clock trunks lose their wires, and flow/eco_route.tcl routes them in a
 # session of its own.
+# The pass runs a second time on sign-off's extraction of its first run's
+# layout, because it judges the nets that it changes on a placement estimate
+# (flow/flow.mk, eco-rounds).
 
 set sram_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set slew_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_8]

@@ -78,7 +78,7 @@ eco: $(if $(filter base,$(ECO_FROM)),final) $(FLOW_VIEW_FILES) $(ECO_SPEFS)
 	$(ECO_ENV) MODE=route IN=$(ECO_RESULTS)/eco_grt.odb openroad -exit -log $(ECO_LOGS)/eco_route.log flow/eco.tcl
 	$(ORFS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
-# Repair of a routed round (variant fix)
+# Repair of a routed round (variants fix and fix2)
 # One session removes the antenna diodes of SRAM input nets, buffers those
 # pins and repairs the nets still over 0.48 ns at ss; a second routes the
 # changed nets; both read sign-off's extraction of the round's layout.
@@ -93,12 +93,16 @@ eco-fix: $(FLOW_VIEW_FILES) $(ECO_SPEFS)
 	signoff run signoff/walvis_rch.toml -D variant=$(ECO_VARIANT) --only parasitics --out build/signoff/$(ECO_VARIANT)_parasitics -j $(FLOW_CORES)
 
 # The signed-off layout: round one repairs the base layout, and the repair
-# pass (variant fix) mends the slew and antenna misses that the round's
-# routing left (run 15). A second full round (ECO_FINAL=eco2) repairs what
-# round one's routing left, against round one's extraction; in run 12
-# sign-off read it worse than round one (setup -0.195 ns, 3 antenna nets,
-# 266 slew pins), so it is not used.
-ECO_FINAL ?= fix
+# pass mends the slew and antenna misses that the round's routing left
+# (run 15). The pass runs twice. Its first run (variant fix) reads the
+# round's extraction. It judges the nets that it changes on a placement
+# estimate, and in run 16 two of them read 0.51 and 0.52 ns once routed and
+# extracted. Its second run (variant fix2) reads sign-off's extraction of
+# the first, so it sees those nets as routed. A second full round
+# (ECO_FINAL=eco2) repairs what round one's routing left, against round
+# one's extraction; in run 12 sign-off read it worse than round one (setup
+# -0.195 ns, 3 antenna nets, 266 slew pins), so it is not used.
+ECO_FINAL ?= fix2
 ECO_FINAL_RESULTS = $(FLOW_WORK)/results/sky130hd/walvis_rch/$(ECO_FINAL)
 
 eco-rounds:
@@ -106,8 +110,11 @@ eco-rounds:
 ifeq ($(ECO_FINAL),eco2)
 	$(MAKE) --no-print-directory eco ECO_FROM=eco ECO_VARIANT=eco2
 endif
-ifeq ($(ECO_FINAL),fix)
+ifneq ($(filter fix fix2,$(ECO_FINAL)),)
 	$(MAKE) --no-print-directory eco-fix ECO_FROM=eco ECO_VARIANT=fix
+endif
+ifeq ($(ECO_FINAL),fix2)
+	$(MAKE) --no-print-directory eco-fix ECO_FROM=fix ECO_VARIANT=fix2
 endif
 
 # Hand-off views: GDS, LEF, netlists, Liberty and SPEF a corner, SDC a mode

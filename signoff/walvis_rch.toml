@@ -3,11 +3,12 @@ include = "signoff/walvis_rch.limits.toml"
 design = "design.json"
 patience = 4
 
-# The signed-off layout is the repair pass's (variant fix) on the ECO round's
-# layout. The flow extracts the base layout with -D variant=base before that
-# round, and the round's layout with -D variant=eco before the repair pass.
+# The signed-off layout is the repair pass's second run (variant fix2). The
+# flow extracts the base layout with -D variant=base before the ECO round,
+# the round's layout with -D variant=eco before the pass's first run, and
+# that run's layout with -D variant=fix before its second.
 [vars]
-variant = "fix"
+variant = "fix2"
 
 [files]
 synth = "build/flow/results/sky130hd/walvis_rch/base/1_2_yosys.v"
