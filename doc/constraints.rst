@@ -14,7 +14,7 @@ with a maximum delay on the same paths.
 Reading the tables
 ------------------
 
-The Covers column counts pins on run 15's final layout (see Counting the endpoints):
+The Covers column counts pins on run 17's final layout (see Counting the endpoints):
 
 - A case analysis on a clock-mux enable, or a disabled mux gate, covers the clock pins of the registers, latches and
   SRAMs below the mux, whose clock it decides. Where the constant also holds a register pin, that pin is named.
@@ -467,17 +467,17 @@ mode reads this form.
 Counting the endpoints
 ----------------------
 
-The counts come from run 15's final layout (``build/flow/results/sky130hd/walvis_rch/eco/6_final.odb``, with the
-SRAM views of ``build/flow/views``). Against run 12's layout, every checked endpoint count is the same, and only the
-pins without a check after the plus sign changed with the antenna diodes (13, 37 and 64 where run 12 had 32, 32 and
-57).
+The counts come from run 17's final layout (``build/flow/results/sky130hd/walvis_rch/fix2/6_final.odb``, with the
+SRAM views of ``build/flow/views``). Every count, the pins without a check included, is the same as on run 15's
+layout. Against run 12's layout, only the pins without a check after the plus sign changed with the antenna diodes
+(13, 37 and 64 where run 12 had 32, 32 and 57).
 ``scripts/exception_table.tcl`` loads it in OpenROAD at the slow corner without parasitics, since no count depends on
 a delay, and reads one mode's constraints against the built tree. It records each constraint call with its file and
 line, and it finds every count by query on the timing graph and the path search, so it works unchanged on a rebuilt
 clock tree. For every mode::
 
     for mode in full legacy shift capture full-flow; do
-        MODE=$mode ODB=build/flow/results/sky130hd/walvis_rch/eco/6_final.odb VIEWS=build/flow/views \
+        MODE=$mode ODB=build/flow/results/sky130hd/walvis_rch/fix2/6_final.odb VIEWS=build/flow/views \
             OUT=build/exceptions/$mode.txt openroad -no_init -exit scripts/exception_table.tcl
     done
 

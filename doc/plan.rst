@@ -1418,8 +1418,10 @@ The ECO stage's own routing adds antenna diodes after its slew repair, and on ru
 ss and one antenna net, most of them on SRAM input nets. A repair pass after the ECO round (``flow/eco_fix.tcl``)
 therefore reads sign-off's extraction of the round's layout once more. Each SRAM input net with diodes, or with its pin
 over 0.4 ns, loses its diodes and gets a ``buf_16`` at the pin, whose input has 25 times the SRAM pin's gate area. Every
-other net over 0.48 ns gets a stronger driver, or a buffer at its driver. Only the changed nets are routed again
-(runs/r16).
+other net over 0.48 ns gets a stronger driver, or a buffer at its driver, and so does each net over 0.4 ns that
+feeds a resized cell. Only the changed nets are routed again (runs/r16). The pass judges the nets it changes on a
+placement estimate, and on run 16 two of them read 0.51 and 0.52 ns once routed. It therefore runs a second time on
+sign-off's extraction of its first result, which found and mended the one such net left on run 17 (runs/r17).
 
 Power and IR drop
 -----------------
