@@ -152,3 +152,12 @@ otherwise. A dash means the stage was not reached. ``signoff.csv`` holds the mai
      - 0
      - 0 router, 0 antenna
      - 1.31 (cells, sign-off's figure)
+   * - 17 repair pass twice on run 15's final layout
+     - ``2ad64fb`` repair pass, ``b3b01f8`` sign-off, on run 15's layout
+     - final layout to GDS, whole sign-off: SIGNOFF PASS
+     - +0.075 (signed-off extraction, every mode and corner)
+     - 0
+     - +0.053 (every mode and corner)
+     - 0
+     - 0 router, 0 antenna
+     - 1.31 (cells, sign-off's figure)
