@@ -173,7 +173,7 @@ Clean rebuild
 -------------
 
 ``make signoff FLOW_CORES=8 SIGNOFF_CORES=8`` of ``2ad64fb`` ran in a fresh clone with an empty ``build/``, beside the
-passes and the sign-off run above. Its base layout took 3 hours 51 minutes. Against run 14's base layout
+passes and the sign-off run above. Its base layout took 3 hours 21 minutes. Against run 14's base layout
 (``c3b0f3b``, the same flow but for comments):
 
 .. list-table::
