@@ -161,3 +161,12 @@ otherwise. A dash means the stage was not reached. ``signoff.csv`` holds the mai
      - 0
      - 0 router, 0 antenna
      - 1.31 (cells, sign-off's figure)
+   * - 18 clean rebuild on a new machine
+     - ``1e2fc8f``
+     - global route (stopped before detailed route)
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -81,7 +81,10 @@ Open:
   10 hours 20 minutes: the base layout 4 hours, the ECO round 3 hours 20 minutes, the two repair passes 1 hour 50
   minutes and sign-off 75 minutes. A clean rebuild of `2ad64fb` was started in a fresh clone at 8 threads. Its
   base layout's netlist, routed database and DEF are byte for byte those of run 14 (runs/r17). It was stopped when
-  this working session ended, in its ECO round.
+  this working session ended, in its ECO round. The machine has since been replaced, and run 17's layout and its
+  build folder are gone. On the new machine a clean rebuild of `1e2fc8f` reached global route in 41 minutes, against
+  1 hour 47 minutes in run 14, with the same repair and clock-tree counts (runs/r18). Later stages were not run, so
+  the time of a whole clean `make signoff` on this machine is not known.
 - The hand-off views of run 17's final layout are written and each read back once (runs/r17). The read-back fails on
   one of 1,254 Liberty arcs at ss, `s_axi_rdata[0]`, 33.4 ps off the flat analysis against a 20 ps tolerance (Known
   weaknesses). The integration figures (`doc/integration_figures.rst`) are remade from run 17.
