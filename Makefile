@@ -103,7 +103,7 @@ signoff: eco-rounds
 # did, so that one run gives every figure. Each check is a make of its own,
 # given no layout prerequisite: with eco-rounds there, each of them ran the
 # whole ECO stage again (run 15).
-OWN_CHECKS = scan-shift clock-metrics capture-hold sim
+OWN_CHECKS = scan-shift clock-metrics capture-hold sim rate-switch-gate
 
 own-checks:
 	rm -rf build/signoff/final_parasitics

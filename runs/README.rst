@@ -170,3 +170,12 @@ otherwise. A dash means the stage was not reached. ``signoff.csv`` holds the mai
      - -
      - -
      - -
+   * - 19 one clean ``make signoff``
+     - ``cbf560c``
+     - final layout to GDS, whole sign-off: SIGNOFF PASS; routed rate-switch phase open
+     - +0.075 (signed-off extraction, every mode and corner)
+     - 0
+     - +0.053 (every mode and corner)
+     - 0
+     - 0 router, 0 antenna
+     - 1.31 (cells, sign-off's figure)
