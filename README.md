@@ -82,8 +82,8 @@ Open:
   `s_axi_rdata[0]`, 33.4 ps off the flat analysis (run 19, `signoff/pending`, Known weaknesses). Every other view
   reads back.
 - `signoff run --release` has not been run, because a release run admits nothing open.
-- CI passed at `cbf560c` in 9.6 minutes, from a fresh clone with an empty `HOME`. Later commits change only
-  documents, run records, `signoff/pending` and the list of own checks in `make signoff`.
+- CI passed at `cbf560c` in 9.6 minutes. `.ci/run` passed at `9c8baf1` in 9 minutes 7 seconds, from a fresh
+  clone with an empty `HOME`.
 
 Known weaknesses:
 
@@ -148,7 +148,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: bench, coverage and mutants through sign-off, unit tests, own simulations, the flow through global placement, the floorplan check and the early sign-off run (16.5 minutes at `f6ff318` with `-j 4`) |
+| `make test` | the test command of CI: bench, coverage and mutants through sign-off, unit tests, own simulations, the flow through global placement, the floorplan check and the early sign-off run (9 minutes 7 seconds at `9c8baf1` with `-j 4`) |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/walvis_rch.toml --only lock,design,bench`, `--only coverage` and `--only mutants` |
 | `make units` | unit tests of every engine unit, the top and the review cases |
 | `make sim` | rate-switch and four-state reset simulations on the RTL |
