@@ -121,6 +121,11 @@ global_route -start_incremental
 # Scan stitching joined two chain ends to their ports after the flow had
 # given 80 of the 93 outputs a buf_4, so every output that switches gets one
 # here. The two tie-cell outputs never switch.
+# A buffer that drives its port alone is kept. One that also drives other
+# pins gets a port buffer: in runs 16 to 19 the wire buffer on scan_out[10]
+# also fed s_axi_rdata[0]'s output buffer, so that arc of the Liberty model
+# missed the flat analysis by 33 ps, since the model cannot see the load of
+# the other port.
 set port_buffer [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 foreach bterm [$block getBTerms] {
   if { [$bterm getIoType] ne "OUTPUT" } {
@@ -132,7 +137,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set master [[[$driver getInst] getMaster] getName]
-  if { [string match sky130_fd_sc_hd__*buf_* $master] || $master eq "sky130_fd_sc_hd__conb_1" } {
+  set alone [expr { [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 1 }]
+  if { $master eq "sky130_fd_sc_hd__conb_1" || ($alone && [string match sky130_fd_sc_hd__*buf_* $master]) } {
     continue
   }
   lassign [$bterm getFirstPinLocation] found x y
