@@ -14,7 +14,7 @@ with a maximum delay on the same paths.
 Reading the tables
 ------------------
 
-The Covers column counts pins on run 17's final layout (see Counting the endpoints):
+The Covers column counts pins on run 20's final layout (see Counting the endpoints):
 
 - A case analysis on a clock-mux enable, or a disabled mux gate, covers the clock pins of the registers, latches and
   SRAMs below the mux, whose clock it decides. Where the constant also holds a register pin, that pin is named.
@@ -393,7 +393,7 @@ asynchronous inputs.
      - the mode's definition, set by the tester
    * - shift.sdc:64, 66
      - from ``rate_legacy``, ``rst_n``, ``aresetn``
-     - 6,969 + 37 pins. 6,964 reset and set pins on scan_clk, reached through the bypass of ``rch_reset_sync``, and
+     - 6,969 + 40 pins. 6,964 reset and set pins on scan_clk, reached through the bypass of ``rch_reset_sync``, and
        5 pins of the rate mux on clk_hi and clk_lo.
      - The tester holds these pins still while a chain shifts. They keep the 12 ns bound and no hold check at the
        pin.
@@ -430,7 +430,7 @@ exists (R2-6).
        selects their scan side.
      - the mode's definition, and test-mode bench
    * - maximum delay and hold false path from ``rate_legacy``, ``rst_n``, ``aresetn``
-     - 6,969 + 37 pins, as shift
+     - 6,969 + 40 pins, as shift
      - The tester holds these pins still around a capture pulse. They keep the 12 ns bound and no hold check at the
        pin.
      - none. No testbench checks the rule in capture.
@@ -440,8 +440,8 @@ Full rate as the flow reads it
 
 Placement and repair read full mode with ``SCAN_CONTROLS_FREE=1``. Lines 42 and 44 are then left out, so that the
 flow also sees the reset bypass and the scan enable tree. Two exceptions take their place, and the bound on the
-asynchronous inputs then covers the reset pins through the bypass as well. The other rows are as full. No sign-off
-mode reads this form.
+asynchronous inputs then covers the reset pins through the bypass as well. The other rows are as full, except that
+lines 13 and 19 then hold no ``u_en_a_rise/D`` pin, because ``test_mode`` is free. No sign-off mode reads this form.
 
 .. list-table::
    :header-rows: 1
@@ -454,12 +454,12 @@ mode reads this form.
      - Proof or check
    * - functional.sdc:95, 97
      - from ``rate_legacy``, ``rst_n``, ``aresetn``
-     - 6,969 + 37 pins
+     - 6,969 + 40 pins
      - as full
      - as full
    * - functional.sdc:117, 119
      - from ``test_mode``, ``scan_en``
-     - 33,862 + 64 pins (33,744 inside clk_hi, 110 into aclk, 8 into scan_clk)
+     - 33,862 + 67 pins (33,744 inside clk_hi, 110 into aclk, 8 into scan_clk)
      - The tester sets both pins before a pattern and holds them through it.
      - none, a static level by the interface rule. Sign-off lists ``test_mode`` as a static crossing, which it does
        not verify.
@@ -467,10 +467,10 @@ mode reads this form.
 Counting the endpoints
 ----------------------
 
-The counts come from run 17's final layout (``build/flow/results/sky130hd/walvis_rch/fix2/6_final.odb``, with the
-SRAM views of ``build/flow/views``). Every count, the pins without a check included, is the same as on run 15's
-layout. Against run 12's layout, only the pins without a check after the plus sign changed with the antenna diodes
-(13, 37 and 64 where run 12 had 32, 32 and 57).
+The counts come from run 20's final layout (``build/flow/results/sky130hd/walvis_rch/fix2/6_final.odb``, with the
+SRAM views of ``build/flow/views``). Against run 19's layout, only the pins without a check changed (37 to 40 and 64
+to 67). Against run 12's layout, only the pins
+without a check after the plus sign changed with the antenna diodes (13, 40 and 67 where run 12 had 32, 32 and 57).
 ``scripts/exception_table.tcl`` loads it in OpenROAD at the slow corner without parasitics, since no count depends on
 a delay, and reads one mode's constraints against the built tree. It records each constraint call with its file and
 line, and it finds every count by query on the timing graph and the path search, so it works unchanged on a rebuilt
@@ -492,6 +492,7 @@ and the three ``scan_out`` ports behind aclk flops are counted for the aclk cros
 every path that an exception matches. In full mode, for example, the five maximum delays cover 128 endpoints here, and
 sign-off counts 128 + 35 + 3 = 166. Run 15's record gives 14,600; the pins without a check changed with its antenna
 diodes, and this sum was not redone for run 15.
+Run 20's record gives 14,606 excepted endpoints (run 19: 14,600).
 
 Open points
 -----------

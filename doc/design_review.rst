@@ -215,17 +215,17 @@ what the final layouts showed with sign-off's extraction.
      - Stage budget in the specification's clock insertion section (``make clock-budget``). Clock metrics script
        (``scripts/clock_metrics.sh``) at the tree's placement estimate and on the routed layout with sign-off's
        extraction, with the far path stage by stage in the run record.
-     - met on run 17's final layout: 2.834 ns from clk_hi and from clk_lo at ss (2.839 ns on run 15's). On run 14's
-       base layout 2.827 ns, 0.05 ns over the model's 2.78 ns, every stage within 0.09 ns of it (runs/r14, runs/r15,
-       runs/r17)
+     - met on run 20's final layout: 2.832 ns from clk_hi and 2.835 ns from clk_lo at ss (2.834 ns on run 17's,
+       2.839 ns on run 15's). On run 14's base layout 2.827 ns, 0.05 ns over the model's 2.78 ns, every stage within
+       0.09 ns of it (runs/r14, runs/r15, runs/r17, runs/r20)
    * - CR-2
      - An SRAM clock pin hung directly on a tap is clocked 0.72 to 0.81 ns before a flop two levels below the same
        tap, which breaks the 0.6 ns skew limit before any spread between taps is counted.
      - high
      - Every SRAM clock pin gets its own leaf buffer of the flops' leaf type, placed at the pin.
      - Clock metrics script: clk_rc skew with the SRAM clock pins among the sinks.
-     - met on run 17's final layout: clk_rc skew 0.410 ns at ss with the SRAM pins (0.420 ns on run 15's), the
-       earliest sink an SRAM pin (runs/r15, runs/r17)
+     - met on run 20's final layout: clk_rc skew 0.414 ns at ss with the SRAM pins (0.410 ns on run 17's, 0.420 ns
+       on run 15's), the earliest sink an SRAM pin (runs/r15, runs/r17, runs/r20)
    * - CR-3
      - A regular 8 x 8 H-tree over the whole die puts 20 of its 64 taps on macros, where no driver can be placed, and
        gives tap loads from none to about 600 sinks, so the sinks of light taps arrive a level early.
@@ -249,8 +249,8 @@ what the final layouts showed with sign-off's extraction.
      - Clock metrics script: latency from each of the three scan-mux outputs to its sinks (earliest, mean, latest)
        and the spread of their latest sinks, insertion and clk_rc skew over the three roots, and full-against-legacy
        balance at the port registers.
-     - met on run 17's final layout: the roots' latest sinks within 0.058 ns at ss, balance -0.009 ns (runs/r15,
-       runs/r17)
+     - met on run 20's final layout: the roots' latest sinks within 0.066 ns at ss, balance -0.011 ns (runs/r15,
+       runs/r17, runs/r20)
    * - CR-5
      - Matching the small aclk tree (0.72 ns below its mux) to clk_rc (2.1 to 3.3 ns) takes 1.4 to 2.5 ns of delay
        cells. These are 2.7 to 2.9 times faster at ff than at ss while the tree is 2.1 to 2.25 times faster, so aclk
@@ -261,8 +261,8 @@ what the final layouts showed with sign-off's extraction.
        (as for R2-6), which costs nothing in full and legacy mode, where these paths are bounded at 12 ns.
      - Capture-mode hold script (``scripts/capture_hold.sh``) at ss and ff on the routed layout with sign-off's
        extraction.
-     - met on run 17's final layout: capture hold +0.443 ns at ss and +0.035 ns at ff after the ECO stage's hold
-       repair (runs/r15). Run 14's base layout, before that repair, missed by 0.161 ns at ss and 0.212 ns at ff
+     - met on run 20's final layout: capture hold +0.446 ns at ss and +0.036 ns at ff after the ECO stage's hold
+       repair (runs/r15, runs/r20). Run 14's base layout, before that repair, missed by 0.161 ns at ss and 0.212 ns at ff
    * - CR-6
      - Each mux's enable flop also drove its request logic, and the rate mux's ``enable_b`` the legacy status
        synchronizer, up to 950 um away. The enable reached its NAND gate with 2.2 to 2.6 ns of slew, and the timer
@@ -298,13 +298,13 @@ what the final layouts showed with sign-off's extraction.
      - low
      - None in the flow. Sign-off's slew check covers the routed tree.
      - Sign-off, electrical.
-     - open in the flow. Sign-off's slew check passes on run 17's routed trees (runs/r17)
+     - open in the flow. Sign-off's slew check passes on run 20's routed trees (runs/r20)
    * - CR-10
      - Four SRAM clock pins lie 637 to 1,107 um from their tap, on the longest clock nets below the taps.
      - low
      - Each has a tap inverter of its own, so its wire loads no flop leaf. No change.
      - Clock metrics script: clk_rc skew with the SRAM pins, routed.
-     - met on run 17's final layout: clk_rc skew 0.410 ns at ss with these pins (runs/r17)
+     - met on run 20's final layout: clk_rc skew 0.414 ns at ss with these pins (runs/r20)
    * - CR-11
      - Leaf slew at tt reads 133 ps at worst at the placement estimate, over the 120 ps the leaves are built for,
        though under the 150 ps limit.

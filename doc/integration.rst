@@ -158,7 +158,7 @@ Rate switch
 
 clk_rc pauses during the switch and then runs on the new clock. The switch is complete within 8 clk_lo cycles, and the
 rate mux passes no phase shorter than those of the selected clock. Its own duty-cycle distortion and the tree's still
-shorten one phase: run 19 reads 5.993 ns at the rate mux output and 5.957 ns at the clk_rc far sink at ss, the same
+shorten one phase: run 20 reads 5.994 ns at the rate mux output and 5.956 ns at the clk_rc far sink at ss, the same
 around a switch as in steady running. A word held on the stream stays offered, and an AXI access during the switch completes after it.
 STATUS.legacy_active shows which clock drives clk_rc. The block cannot see the switch instant from its ports, which is
 why the rule sits with the controller. The rate-switch simulations, on the RTL and on the final netlist's clock path

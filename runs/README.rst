@@ -179,3 +179,13 @@ otherwise. A dash means the stage was not reached. ``signoff.csv`` holds the mai
      - 0
      - 0 router, 0 antenna
      - 1.31 (cells, sign-off's figure)
+   * - 20 port buffer for ``scan_out[10]``, one clean ``make signoff``
+     - ``4bd18f0``
+     - final layout to GDS, whole sign-off: SIGNOFF PASS; views read back within tolerance; routed rate-switch phase
+       open
+     - +0.061 (signed-off extraction, every mode and corner)
+     - 0
+     - +0.056 (every mode and corner)
+     - 0
+     - 0 router, 0 antenna
+     - 1.31 (cells, sign-off's figure)

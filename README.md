@@ -11,76 +11,72 @@ the review findings in [doc/design_review.rst](doc/design_review.rst) and the no
 
 ![routed layout](runs/layout.png)
 
-*Run 19's final layout, 2925.60 x 1828.50 um: the six SRAMs in two rows along the north and south edges, the logic
+*Run 20's final layout, 2925.60 x 1828.50 um: the six SRAMs in two rows along the north and south edges, the logic
 between them, and the clock wiring on met3 and met4 in red.*
 
-**One clean `make signoff` of `cbf560c` gives `SIGNOFF PASS walvis_rch` (run 19), and release 1.0 is that commit,
-tagged `v1.0`. Release 1.0 is not signed off, because one of the project's own checks fails.** The routed
-rate-switch simulation reads a shortest clk_rc phase of 5.957 ns against 6.0 ns at ss, from the clock path's
-duty-cycle distortion, since 6.0 ns is exactly half a clk_hi period. Every other own check passes. Setup and hold
-are met in every mode at every corner, slew and capacitance are within their limits, and the insertion cap is met
-with 2.834 ns at ss from every clock pin. The whole run took 4 hours 30 minutes at 8 threads.
+**One clean `make signoff` of `4bd18f0` gives `SIGNOFF PASS walvis_rch` (run 20), and release 1.1 is that commit,
+tagged `v1.1`. Release 1.1 is not signed off, because one of the project's own checks fails.** The routed
+rate-switch simulation reads a shortest clk_rc phase of 5.956 ns against 6.0 ns at ss, from the clock path's
+duty-cycle distortion, since 6.0 ns is exactly half a clk_hi period. Every other own check passes, and the hand-off
+views now read back within their tolerance. Setup and hold are met in every mode at every corner, slew and
+capacitance are within their limits, and the insertion cap is met with 2.835 ns at ss from every clock pin.
 
 ## Targets and measured results
 
-Layout figures come from run 19 ([runs/r19](runs/r19_clean_signoff.rst)): one clean `make signoff FLOW_CORES=8
-SIGNOFF_CORES=8 SIGNOFF_RECORD=--record` of `cbf560c`, with its own checks, and `make rate-switch-gate` on the same
-build. Bench, coverage and mutant figures come from the same sign-off run and from CI. Figures at ss are at 1.60 V
+Layout figures come from run 20 ([runs/r20](runs/r20_output_port_buffer.rst)): one clean `make signoff FLOW_CORES=8
+SIGNOFF_CORES=8 SIGNOFF_RECORD=--record` of `4bd18f0`, with its own checks, the routed rate-switch simulation among
+them. Bench, coverage and mutant figures come from the same sign-off run and from CI. Figures at ss are at 1.60 V
 and 100 C.
 
 | Target | Required | Measured | Status | Source |
 |---|---|---|---|---|
 | Symbol rate, full rate | >= 166.6 Msymbol/s | 166.67 Msymbol/s | met | sign-off bench, `test=workload` |
-| Bench runs | all pass | 18 of 18 items on the RTL, 24 of 24 items on the synthesized and the final netlists | met | run 19 |
-| Coverage | 90% of lines and branches | 98.3% of lines, 97.2% of branches | met | CI; run 19 passes the same item |
-| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | met | CI; run 19 passes the same item |
-| Rate switches, RTL | 200 each way, phases >= 6.0 ns, switch within 8 clk_lo cycles | 200 each way, 6.000 ns; seeds 1 to 30 pass | met | `make rate-switch` (CI and run 19 run seed 1) |
-| Rate switches, routed clock path | as above, at ss and ff | 200 each way, switches within 3.19 clk_lo cycles, shortest phase 5.957 ns at the clk_rc far sink at ss (5.963 ns at ff), the same in steady running | open | `make rate-switch-gate`, run 19 |
-| Four-state reset | no unknown control output | 0 unknown in 783 checks | met | `make reset-x`, run 19 |
-| Scan shift | every chain shifts | 16 chains of 1,680 or 1,681 flops, no mismatch in 28,462 bits | met | run 19 final netlist |
-| Setup at ss | no violation | met in full, legacy and shift mode at ss, tt and ff, worst slack +0.075 ns | met | run 19 |
-| Hold at ss and ff | no violation | met in full, legacy and shift mode at ss, tt and ff, output hold included, worst slack +0.053 ns | met | run 19 |
-| Capture-mode hold (R2-6) | no violation | +0.443 ns at ss, +0.035 ns at ff | met | run 19 |
-| Insertion delay | <= 3.2 ns | 2.834 ns from clk_hi and from clk_lo, 2.590 ns from scan_clk, 1.342 ns from aclk at ss; 1.652 ns at tt and 1.144 ns at ff at most | met | run 19 |
-| Skew, clk_rc and aclk | <= 0.6 ns | clk_rc 0.410 ns at ss, 0.259 ns at tt, 0.179 ns at ff, SRAM clock pins included; aclk 0.022 ns | met | run 19 |
-| Full/legacy insertion difference at port registers | <= 0.25 ns | -0.009 ns at ss, -0.007 ns at tt, -0.006 ns at ff | met | run 19 |
-| Static IR drop | <= 3% a rail (limit of sign-off 5%) | 1.21% on VDD and 1.11% on VSS | met | run 19 |
-| Global route | no overflow | 0 | met | run 19 |
-| Floorplan targets | channels, pins, orientation, chains, clock taps off the macros | 124 checks pass, every macro channel 45 um or more, chains of 1,680 to 1,681 | met | run 19 |
-| Routing and LVS | clean | sign-off's routing (6 of 6) and LVS (12 of 12) items pass | met | run 19 |
-| Antennas | clean | sign-off's antenna item passes (1 of 1), and the router's checker finds no net over the rule | met | run 19 |
-| DRC of the GDS | clean | sign-off's DRC items pass (3 of 3), the SRAMs as black boxes | met | run 19 |
-| Equivalence of the final netlist | every register proved | 6 of 6 equivalence items pass (compared with scan_en at 0) | met | run 19 |
-| Power on the workload | grid sized for 85 mA a rail | 269.5 mW on the workload; sign-off's power items pass (6 of 6) and IR holds | met | run 19 |
-| Slew and capacitance | Liberty and SDC limits | sign-off's electrical items pass (28 of 28) in every mode at ss, tt and ff | met | run 19 |
-| Clock slew at tt | <= 150 ps | sign-off's clock items pass (21 of 21) | met | run 19 |
-| Die area | at most 5,350,000 um2 | 2925.60 x 1828.50 um, 5,349,460 um2 | met | run 19 |
+| Bench runs | all pass | 18 of 18 items on the RTL, 24 of 24 items on the synthesized and the final netlists | met | run 20 |
+| Coverage | 90% of lines and branches | 98.3% of lines, 97.2% of branches | met | CI; run 20 passes the same item |
+| Mutants | 85% of 30, 70% of 20 control | 29 of 30, 20 of 20 | met | CI; run 20 passes the same item |
+| Rate switches, RTL | 200 each way, phases >= 6.0 ns, switch within 8 clk_lo cycles | 200 each way, 6.000 ns; seeds 1 to 30 pass | met | `make rate-switch` (CI and run 20 run seed 1) |
+| Rate switches, routed clock path | as above, at ss and ff | 200 each way, switches within 3.19 clk_lo cycles at ss and 3.31 at ff, shortest phase 5.956 ns at the clk_rc far sink at ss (5.964 ns at ff), the same in steady running | open | `make rate-switch-gate`, run 20 |
+| Four-state reset | no unknown control output | 0 unknown in 783 checks | met | `make reset-x`, run 20 |
+| Scan shift | every chain shifts | 16 chains of 1,680 or 1,681 flops, no mismatch in 28,462 bits | met | run 20 final netlist |
+| Setup at ss | no violation | met in full, legacy and shift mode at ss, tt and ff, worst slack +0.061 ns | met | run 20 |
+| Hold at ss and ff | no violation | met in full, legacy and shift mode at ss, tt and ff, output hold included, worst slack +0.056 ns | met | run 20 |
+| Capture-mode hold (R2-6) | no violation | +0.446 ns at ss, +0.036 ns at ff | met | run 20 |
+| Insertion delay | <= 3.2 ns | 2.832 ns from clk_hi, 2.835 ns from clk_lo, 2.587 ns from scan_clk and 1.340 ns from aclk at ss, and at most 1.651 ns at tt and 1.143 ns at ff | met | run 20 |
+| Skew, clk_rc and aclk | <= 0.6 ns | clk_rc 0.414 ns at ss, 0.261 ns at tt and 0.180 ns at ff, SRAM clock pins included, and aclk 0.019 ns | met | run 20 |
+| Full/legacy insertion difference at port registers | <= 0.25 ns | -0.011 ns at ss, -0.008 ns at tt, -0.006 ns at ff | met | run 20 |
+| Static IR drop | <= 3% a rail (limit of sign-off 5%) | 1.21% on VDD and 1.11% on VSS | met | run 20 |
+| Global route | no overflow | 0 | met | run 20 |
+| Floorplan targets | channels, pins, orientation, chains, clock taps off the macros | 124 checks pass, every macro channel 45 um or more, chains of 1,680 to 1,681 | met | run 20 |
+| Routing and LVS | clean | sign-off's routing (6 of 6) and LVS (12 of 12) items pass | met | run 20 |
+| Antennas | clean | sign-off's antenna item passes (1 of 1), and the router's checker finds no net over the rule | met | run 20 |
+| DRC of the GDS | clean | sign-off's DRC items pass (3 of 3), the SRAMs as black boxes | met | run 20 |
+| Equivalence of the final netlist | every register proved | 6 of 6 equivalence items pass (compared with scan_en at 0) | met | run 20 |
+| Power on the workload | grid sized for 85 mA a rail | 269.5 mW on the workload, sign-off's power items pass (6 of 6) and IR holds | met | run 20 |
+| Slew and capacitance | Liberty and SDC limits | sign-off's electrical items pass (28 of 28) in every mode at ss, tt and ff | met | run 20 |
+| Clock slew at tt | <= 150 ps | sign-off's clock items pass (21 of 21) | met | run 20 |
+| Die area | at most 5,350,000 um2 | 2925.60 x 1828.50 um, 5,349,460 um2 | met | run 20 |
 | Placed instances | about 37,000 (an estimate) | estimate corrected to about 76,000 synthesized and 91,500 routed cells (doc/plan.rst, Size), counted on run 15; the repair pass adds 71 cells and removes 1,079 diodes (runs 17 and 19) | estimate corrected | run 15, run 19 |
 
 ## Closed and open
 
-Closed, on run 19's final layout where a layout is concerned: the specification, interface document and review
+Closed, on run 20's final layout where a layout is concerned: the specification, interface document and review
 table; the reference model and its cases; the full-size RTL of every unit; the sign-off bench with its throughput
 figure, coverage and mutants, the review-case tests and the unit tests; the rate-switch, four-state reset, scan
 shift, clock measurement, capture-hold and routed rate-switch scripts; constraints for the three modes and capture;
 the flow to GDS with scripted floorplan, pins, power grid, scan, SRAM read-data buffers, clock roots, the scripted
 spine and H-tree clock trees and antenna repair, the ECO stage and its repair pass; one clean `make signoff` of
-`cbf560c` with `SIGNOFF PASS`, with timing in every mode at every corner, slew and capacitance, antennas,
+`4bd18f0` with `SIGNOFF PASS`, with timing in every mode at every corner, slew and capacitance, antennas,
 equivalence, LVS, routing, DRC, IR drop and the gate-level bench; shift and capture hold; the clock insertion cap
-(2.834 ns at ss against 3.2 ns), clk_rc and aclk skew, port-register balance, the floorplan and scan targets; the
-hand-off views, each read back once, and release 1.0 (tagged `v1.0`, not signed off).
+(2.835 ns at ss against 3.2 ns), clk_rc and aclk skew, port-register balance, the floorplan and scan targets; the
+hand-off views, each read back once within its tolerance, and release 1.1 (tagged `v1.1`, not signed off).
 
 Open:
 
-- The rate-switch phase on the routed clock path: 5.957 ns against 6.0 ns at the clk_rc far sink at ss on run
-  19's final layout (`signoff/pending`). The mux adds no short phase, and the shortfall is the tree's duty-cycle
+- The rate-switch phase on the routed clock path: 5.956 ns against 6.0 ns at the clk_rc far sink at ss on run
+  20's final layout (`signoff/pending`). The mux adds no short phase, and the shortfall is the tree's duty-cycle
   distortion, since the requirement's 6.0 ns is exactly half a clk_hi period (tests/rate_switch_gate/README.rst).
-  Any distortion at all puts one phase under it. Run 19's `make signoff` did not run this check, and it ran by
-  hand on the same build. It is among `make own-checks` since the commit after `cbf560c`, so `make signoff` now
-  fails while the item is open.
-- The hand-off views read back with one of 1,254 Liberty arcs off by more than the 20 ps tolerance at ss:
-  `s_axi_rdata[0]`, 33.4 ps off the flat analysis (run 19, `signoff/pending`, Known weaknesses). Every other view
-  reads back.
+  Any distortion at all puts one phase under it. The check is among `make own-checks`, so `make signoff` exits
+  with an error while the item is open, although its sign-off run ends with `SIGNOFF PASS`.
 - `signoff run --release` has not been run, because a release run admits nothing open.
 - CI passed at `cbf560c` in 9.6 minutes. `.ci/run` passed at `9c8baf1` in 9 minutes 7 seconds, from a fresh
   clone with an empty `HOME`.
@@ -107,9 +103,6 @@ Known weaknesses:
   net of that SRAM again (279 nets for four buffers in its second run).
 - The free clk_rc tree has 32 taps of at most 126 sinks, against about 400 in the plan, because every tree gets
   32 taps. Nothing checks a built tree's loads and slews before repair (CR-9).
-- `scan_out[10]` hangs on the net that feeds the output buffer of `s_axi_rdata[0]`, because the ECO stage buffers no
-  output port whose driver is already a buffer. The Liberty model's arc to `s_axi_rdata[0]` read 33.4 ps off the flat
-  analysis at ss on run 19's views, as on runs 16 and 17.
 - One mutant survives the bench: the sample buffer's write clock inverted, which changes no output that a port can
   show (tests/cases/README.rst).
 - The SRAMs have typical timing views only, so every figure through them is an estimate with a 10% derate.
@@ -118,10 +111,12 @@ Known weaknesses:
 
 | Release | Commit | Run | Status |
 |---|---|---|---|
-| 1.0 (`v1.0`) | `cbf560c` | run 19, one clean `make signoff` with `--record` | not signed off: `SIGNOFF PASS walvis_rch`, and every own check passes but the routed rate-switch phase |
+| 1.0 (`v1.0`) | `cbf560c` | run 19, one clean `make signoff` with `--record` | not signed off: `SIGNOFF PASS walvis_rch`, and every own check passes but the routed rate-switch phase, and one Liberty arc of the views is 33.4 ps off |
+| 1.1 (`v1.1`) | `4bd18f0` | run 20, one clean `make signoff` with `--record` | not signed off: `SIGNOFF PASS walvis_rch`, and every own check passes but the routed rate-switch phase |
 
-Release 1.0 is not signed off. Its open items are listed under Closed and open. The commits after it change only
-documents, run records and the list of own checks, so its layout is run 19's.
+Neither release is signed off. Release 1.1 differs from 1.0 in one step of the ECO round, which now gives
+`scan_out[10]` a port buffer of its own (runs/r20). Its open item is listed under Closed and open. The commits after
+`4bd18f0` change only documents and run records, so the layout of release 1.1 is run 20's.
 
 ## RTL freeze
 
@@ -143,6 +138,7 @@ OpenROAD-flow-scripts, OpenROAD, Yosys with read_slang, Verilator, Icarus Verilo
 routing, the ECO round and the two runs of its repair pass, the project's own checks and the whole sign-off run. At
 `FLOW_CORES=8 SIGNOFF_CORES=8` it took 4 hours 30 minutes in run 19: the base layout 1 hour 30 minutes, the ECO round
 1 hour 30 minutes, the repair pass 30 and 22 minutes, and the sign-off run with the own checks beside it 32 minutes.
+Run 20 took 4 hours 29 minutes with a second build sharing the machine for three of them.
 Each figure holds at that thread count, since the flow's results repeat exactly only at a fixed one. `build/` may be
 a link to a cache folder.
 
