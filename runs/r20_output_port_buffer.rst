@@ -10,12 +10,12 @@ which left this one shared. It now keeps a buffer only where the buffer drives i
 that adds one ``buf_4`` (``port_buffer_scan_out_10``) beside the three ports that it buffered before.
 
 Input: a fresh clone of ``4bd18f0`` with ``build/`` a link to an empty cache folder. ``make signoff FLOW_CORES=8
-SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` ran from 21:06 to 01:35, 4 hours 29 minutes. A second build ran beside it for most of
-that time and took its CPU. That build had run 19's base layout (the same hash as this run's base) and took it
-through the ECO stage and sign-off of ``4bd18f0`` at 8 threads, so that the views and documents could start earlier.
-Both final databases and netlists hash the same (``6_final.odb`` ``681f8293e6bec1b786cd``, ``6_final.v``
+SIGNOFF_CORES=8 SIGNOFF_RECORD=--record`` ran from 21:06 to 01:35, 4 hours 29 minutes. A second build shared the
+machine from 21:35 to 00:43, with 8 threads each on 15 cores. It took run 19's base layout, whose hash this run's base
+layout matched, through the ECO stage and sign-off of ``4bd18f0`` at 8 threads, so that the documents could start
+earlier. Both final databases and netlists hash the same (``6_final.odb`` ``681f8293e6bec1b786cd``, ``6_final.v``
 ``4d15df83e4e375ad3a61``). Their GDS files differ only in the date fields of their 745 library and structure
-records.
+records. The views, the exception counts and the integration figures were made on both builds and agree.
 
 Result
 ------

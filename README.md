@@ -78,8 +78,7 @@ Open:
   Any distortion at all puts one phase under it. The check is among `make own-checks`, so `make signoff` exits
   with an error while the item is open, although its sign-off run ends with `SIGNOFF PASS`.
 - `signoff run --release` has not been run, because a release run admits nothing open.
-- CI passed at `cbf560c` in 9.6 minutes. `.ci/run` passed at `9c8baf1` in 9 minutes 7 seconds, from a fresh
-  clone with an empty `HOME`.
+- `.ci/run` passed at `5717bf3` in 8 minutes 41 seconds, from a fresh clone with an empty `HOME`.
 
 Known weaknesses:
 
