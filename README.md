@@ -143,7 +143,7 @@ a link to a cache folder.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command of CI: bench, coverage and mutants through sign-off, unit tests, own simulations, the flow through global placement, the floorplan check and the early sign-off run (9 minutes 7 seconds at `9c8baf1` with `-j 4`) |
+| `make test` | the test command of CI: bench, coverage and mutants through sign-off, unit tests, own simulations, the flow through global placement, the floorplan check and the early sign-off run (8 minutes 41 seconds at `5717bf3` with `-j 4`) |
 | `make bench`, `make coverage`, `make mutants` | `signoff run signoff/walvis_rch.toml --only lock,design,bench`, `--only coverage` and `--only mutants` |
 | `make units` | unit tests of every engine unit, the top and the review cases |
 | `make sim` | rate-switch and four-state reset simulations on the RTL |
