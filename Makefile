@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/walvis_rch.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: test ci ci-flow ci-function lint units unit-front unit-sample-read bench mutants coverage sim rate-switch reset-x model-cases model-long \
-	early check-floorplan signoff own-checks scan-shift clock-metrics capture-hold clock-budget rate-switch-gate views \
+	early check-floorplan signoff own-checks scan-shift clock-metrics capture-hold clock-budget rate-switch-gate signoff-items views \
 	integration-figures clean
 
 # The README's test command, also run by CI
@@ -155,6 +155,12 @@ RATE_SWITCH_PARASITICS ?= $(FINAL_PARASITICS)
 
 rate-switch-gate:
 	python3 tests/rate_switch_gate/run.py --netlist $(RATE_SWITCH_NETLIST) --parasitics $(RATE_SWITCH_PARASITICS)
+
+# Sign-off's pulse-width and half-cycle path figures, read from its timing tables (judges nothing)
+SIGNOFF_ITEMS_RUN ?= build/signoff/walvis_rch
+
+signoff-items:
+	python3 tests/rate_switch_gate/signoff_items.py $(SIGNOFF_ITEMS_RUN)
 
 # Layout figures of the integration notes, read from what make signoff leaves in build/
 INTEGRATION_RUN ?=

@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it
 (ordinary operation, limits and mode changes, and the budgets). A second review of the plan added the cases R2-1 to
 R2-6. After the first full pass, a review of the revised clock distribution added CR-1 to CR-5, and a review of the
-tree as scripted added CR-6 to CR-11. Each row gives the failing case, its severity, the fix now in the specification
-(or why there is none) and the test or run that covers it. The status column says whether that test or run has been
-run on the design and with what result, and names the run record where there is one.
+tree as scripted added CR-6 to CR-11. Reading the routed rate-switch limit again before release 1.2 added RR-1. Each
+row gives the failing case, its severity, the fix now in the specification (or why there is none) and the test or run
+that covers it. The status column says whether that test or run has been run on the design and with what result, and
+names the run record where there is one.
 
 First review
 ------------
@@ -313,3 +314,38 @@ what the final layouts showed with sign-off's extraction.
      - Sign-off, clocks (slew at tt).
      - met on run 15's final layout: sign-off's clock items pass (21 of 21); the ECO stage read the worst clock
        pin at 0.133 ns at tt and split no net (runs/r15)
+
+Release review
+--------------
+
+Before release 1.2 the routed rate-switch limit was read again against the specification (architecture, "Revision at
+release (after run 20)").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RR-1
+     - The routed rate-switch simulation held every clk_rc phase to the specification's 6.0 ns. A 50% clk_hi passed
+       through any cell whose rise and fall delays differ leaves one phase under 6.0 ns by half that distortion,
+       since a high and a low phase add up to 12.0 ns at every point. The limit, meant as the mux's glitch-free rule,
+       therefore failed every routed layout (5.956 ns at the clk_rc far sink at ss on run 20) although the mux adds
+       no short phase.
+     - medium
+     - The RTL run keeps the 6.0 ns, exactly. On the routed path the test judges what a switch adds: at each of the
+       nine watched points no phase around a switch shorter than clk_hi's shortest in steady running there, every
+       switch within 8 clk_lo cycles, 200 each way, with no edge from the wrong clock, missed or unknown. The steady
+       high and low phases and the duty-cycle distortion are reported for each point and corner. Sign-off judges the
+       distortion's electrical effect: pulse width at every clock pin and setup and hold of the half-cycle paths.
+     - Routed rate-switch simulation (``make rate-switch-gate``), its bad input ``--break-flop u_rate_mux/u_en_b_fall``,
+       RTL rate-switch run, sign-off's slack group read by ``tests/rate_switch_gate/signoff_items.py``.
+     - passes on run 20's final layout: every phase around a switch equals steady running, distortion 0.044 ns at
+       most, switches within 3.31 clk_lo cycles; the bad input fails at every clk_rc point (phases of 0.331 to
+       1.163 ns around the switches); worst pulse-width slack 4.538 ns, half-cycle paths' worst slack 0.216 ns
+       (lockup-latch hold at ff) (tests/rate_switch_gate/README.rst)

@@ -146,6 +146,11 @@ module point_monitor #(
     longint min_low = 64'd1_000_000_000;
     longint min_steady = 64'd1_000_000_000;
     longint min_switch = 64'd1_000_000_000;
+    // Shortest high and low phase of the pin in steady running, with clk_hi (0) and clk_lo (1)
+    // selected; at an aclk point, index 0 holds aclk's.
+    longint steady_high [2] = '{64'd1_000_000_000, 64'd1_000_000_000};
+    longint steady_low [2] = '{64'd1_000_000_000, 64'd1_000_000_000};
+    int     steady_clock;
     longint window_end = 0;
     int     short_phases = 0;
     int     unknown = 0;
@@ -216,8 +221,17 @@ module point_monitor #(
                         if (length < min_switch) begin
                             min_switch = length;
                         end
-                    end else if (length < min_steady) begin
-                        min_steady = length;
+                    end else begin
+                        if (length < min_steady) begin
+                            min_steady = length;
+                        end
+                        steady_clock = RATE ? rate_switch_gate_tb.target_legacy : 0;
+                        if (pin === 1'b1 && length < steady_low[steady_clock]) begin
+                            steady_low[steady_clock] = length;
+                        end
+                        if (pin === 1'b0 && length < steady_high[steady_clock]) begin
+                            steady_high[steady_clock] = length;
+                        end
                     end
                     if (length < 6000) begin
                         short_phases++;
@@ -295,8 +309,9 @@ module point_monitor #(
         if (RATE && switching) begin
             late++;
         end
-        $display("POINT %s|%s|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d", NAME, PIN, RATE, min_high,
-                 min_low, min_steady, min_switch, max_switch[1], max_switch[0], done[1], done[0], late, foreign, missed, unknown, edges);
+        $display("POINT %s|%s|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d|%0d", NAME, PIN, RATE,
+                 min_high, min_low, min_steady, min_switch, max_switch[1], max_switch[0], done[1], done[0], late, foreign,
+                 missed, unknown, edges, steady_high[0], steady_low[0], steady_high[1], steady_low[1]);
     end
 
 endmodule

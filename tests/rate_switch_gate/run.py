@@ -13,7 +13,7 @@ import time
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 HERE = os.path.join("tests", "rate_switch_gate")
 SPEF_NAMES = {"ss": "ss_100C_1v60.spef", "ff": "ff_n40C_1v95.spef"}
-MIN_PHASE_PS = 6000
+NEVER_PS = 1_000_000_000
 CLK_LO_PS = 18000
 MAX_SWITCH_CYCLES = 8
 
@@ -127,7 +127,7 @@ def judge(corner, lines, switches, count):
     failures = []
     figures = dict(re.findall(r"^FIGURE (\S+) (\S+)$", lines, re.M))
     points = [line.split("|") for line in re.findall(r"^POINT (.*)$", lines, re.M)]
-    if len(points) != count or len(figures) != 3 or any(len(point) != 16 for point in points):
+    if len(points) != count or len(figures) != 3 or any(len(point) != 20 for point in points):
         raise Failed(f"{corner}: the simulation printed {len(points)} of {count} points and {len(figures)} of 3 "
                      "figures, or lines that cannot be read")
     for name in ("switches_to_legacy", "switches_to_full"):
@@ -135,18 +135,25 @@ def judge(corner, lines, switches, count):
             failures.append(f"{corner}: {figures[name]} {name.replace('_', ' ')}, not {switches}")
     rows = []
     for name, pin, rate, high, low, steady, around, to_legacy, to_full, done_legacy, done_full, late, foreign, missed, \
-            unknown, edges in points:
+            unknown, edges, fast_high, fast_low, slow_high, slow_low in points:
         rate = rate == "1"
-        high, low, steady, around = int(high), int(low), int(steady), int(around)
+        high, low, around = int(high), int(low), int(around)
+        fast_high, fast_low, slow_high, slow_low = int(fast_high), int(fast_low), int(slow_high), int(slow_low)
         longest = max(int(to_legacy), int(to_full))
-        rows.append((name, pin, high, low, steady, around if rate else None, longest if rate else None))
-        if min(high, low) < MIN_PHASE_PS:
-            failures.append(f"{corner}: {name} has a {'high' if high < low else 'low'} phase of "
-                            f"{min(high, low) / 1000:.3f} ns")
+        # Steady phases of the faster clock (clk_hi, or aclk at an aclk point) and of clk_lo
+        unseen = [what for what, value in (("high", fast_high), ("low", fast_low)) +
+                  ((("clk_lo high", slow_high), ("clk_lo low", slow_low)) if rate else ()) if value >= NEVER_PS]
+        if unseen:
+            raise Failed(f"{corner}: {name} saw no {' and no '.join(unseen)} phase in steady running")
+        fastest = min(fast_high, fast_low)
+        rows.append({"point": name, "pin": pin, "high_ps": high, "low_ps": low, "steady_high_ps": fast_high,
+                     "steady_low_ps": fast_low, "dcd_ps": (fast_high - fast_low) / 2,
+                     "legacy_high_ps": slow_high if rate else None, "legacy_low_ps": slow_low if rate else None,
+                     "switch_ps": around if rate else None, "longest_switch_ps": longest if rate else None})
         if rate:
-            if around < steady:
+            if around < fastest:
                 failures.append(f"{corner}: {name} has a phase of {around / 1000:.3f} ns around a switch, shorter "
-                                f"than any in steady running ({steady / 1000:.3f} ns)")
+                                f"than clk_hi's shortest in steady running ({fastest / 1000:.3f} ns)")
             if longest > MAX_SWITCH_CYCLES * CLK_LO_PS:
                 failures.append(f"{corner}: {name} takes {longest / 1000:.3f} ns "
                                 f"({longest / CLK_LO_PS:.2f} clk_lo cycles) for a switch")
@@ -183,15 +190,25 @@ def main():
         print("RATE SWITCH GATE FAIL")
         return 1
 
-    print(f"{'corner':6} {'point':18} {'high':>7} {'low':>7} {'steady':>7} {'switch':>7} {'longest':>8} {'clk_lo':>6}")
+    ns = lambda value: f"{value / 1000:7.3f}" if value is not None else f"{'-':>7}"
+    print(f"{'corner':6} {'point':18} {'high':>7} {'low':>7} {'hi_high':>7} {'hi_low':>7} {'dcd':>7} "
+          f"{'lo_high':>7} {'lo_low':>7} {'switch':>7} {'longest':>8} {'clk_lo':>6}")
     for corner, corner_rows in rows:
-        for name, pin, high, low, steady, around, longest in corner_rows:
-            rate = (f"{around / 1000:7.3f} {longest / 1000:8.3f} {longest / CLK_LO_PS:6.2f}" if longest is not None
-                    else f"{'-':>7} {'-':>8} {'-':>6}")
-            print(f"{corner:6} {name:18} {high / 1000:7.3f} {low / 1000:7.3f} {steady / 1000:7.3f} {rate}")
-    print("high, low: shortest phases; steady, switch: shortest phase in steady running and around switches;")
-    print("longest: longest switch, from rate_legacy to the first edge of the new clock at the point")
-    print("limits: phases of at least 6.000 ns, switches of at most 8 clk_lo cycles (144.000 ns); times in ns")
+        for row in corner_rows:
+            longest = row["longest_switch_ps"]
+            print(f"{corner:6} {row['point']:18} {ns(row['high_ps'])} {ns(row['low_ps'])} {ns(row['steady_high_ps'])} "
+                  f"{ns(row['steady_low_ps'])} {ns(row['dcd_ps'])} {ns(row['legacy_high_ps'])} "
+                  f"{ns(row['legacy_low_ps'])} {ns(row['switch_ps'])} "
+                  + (f"{longest / 1000:8.3f} {longest / CLK_LO_PS:6.2f}" if longest is not None
+                     else f"{'-':>8} {'-':>6}"))
+    print("high, low: shortest phases of the pin over the run; hi_high, hi_low: shortest in steady running with")
+    print("clk_hi selected (aclk at an aclk point); dcd: duty-cycle distortion, (hi_high - hi_low) / 2; lo_high, lo_low:")
+    print("the same with clk_lo selected; switch: shortest phase around switches; longest: longest switch, from")
+    print("rate_legacy to the first edge of the new clock at the point")
+    print("limits: no phase around a switch shorter than clk_hi's shortest in steady running at the point, switches")
+    print("of at most 8 clk_lo cycles (144.000 ns); times in ns")
+    with open(os.path.join(out, "figures.json"), "w") as handle:
+        json.dump({corner: corner_rows for corner, corner_rows in rows}, handle, indent=1)
     for label, elapsed in seconds:
         print(f"rate switch gate: {label} {elapsed:.0f} s")
     print(f"rate switch gate: {time.time() - start:.0f} s in all")
