@@ -4,7 +4,7 @@ SIGNOFF_CONFIG := signoff/walvis_rch.toml
 SIGNOFF_CORES ?= 8
 
 .PHONY: test ci ci-flow ci-function lint units unit-front unit-sample-read bench mutants coverage sim rate-switch reset-x model-cases model-long \
-	early check-floorplan signoff own-checks scan-shift clock-metrics capture-hold clock-budget rate-switch-gate signoff-items views \
+	early check-floorplan signoff release signoff-release signoff-release-run own-checks scan-shift clock-metrics capture-hold clock-budget rate-switch-gate signoff-items views \
 	integration-figures clean
 
 # The README's test command, also run by CI
@@ -21,7 +21,7 @@ ci:
 
 ci-flow: gplace early check-floorplan
 
-ci-function: mutants units coverage bench sim
+ci-function: mutants units coverage bench sim eco1-bench
 
 # Function
 lint:
@@ -72,6 +72,7 @@ model-long:
 
 # Physical design through global route
 include flow/flow.mk
+include eco/irq_drop/eco.mk
 FLOW_RESULTS := $(FLOW_WORK)/results/sky130hd/walvis_rch/base
 
 early: gplace
@@ -86,9 +87,31 @@ check-floorplan: gplace
 SIGNOFF_RECORD ?=
 SIGNOFF_LOG = build/signoff/walvis_rch.log
 
+# make signoff builds release 1.2's layout and ECO 1's, and signs off both.
+# The patched copy is synthesized beside the release flow, and once the
+# release layout exists its sign-off runs beside the ECO, because in series
+# they took more time than a session has.
+signoff:
+	mkdir -p build/signoff build/eco1
+	status=0; \
+	$(MAKE) --no-print-directory eco1-synth >build/eco1/synth.log 2>&1 & synth=$$!; \
+	$(MAKE) --no-print-directory eco-rounds || status=1; \
+	wait $$synth || { status=1; tail -20 build/eco1/synth.log; }; \
+	[ $$status = 0 ] || exit 1; \
+	$(MAKE) --no-print-directory signoff-release-run & release=$$!; \
+	$(MAKE) --no-print-directory eco1-run signoff-eco1-run || status=1; \
+	wait $$release || status=1; \
+	exit $$status
+
+# Release 1.2's layout, and its sign-off alone
+release: eco-rounds
+
+signoff-release: eco-rounds
+	$(MAKE) --no-print-directory signoff-release-run
+
 # The own checks run beside the sign-off run, because in series the two took
 # more time than a session has.
-signoff: eco-rounds
+signoff-release-run:
 	mkdir -p build/signoff
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) --out build/signoff/walvis_rch -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) \

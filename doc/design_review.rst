@@ -4,10 +4,10 @@ Design review
 The plan was reviewed before design work against the requirements alone, by working concrete cases through it
 (ordinary operation, limits and mode changes, and the budgets). A second review of the plan added the cases R2-1 to
 R2-6. After the first full pass, a review of the revised clock distribution added CR-1 to CR-5, and a review of the
-tree as scripted added CR-6 to CR-11. Reading the routed rate-switch limit again before release 1.2 added RR-1. Each
-row gives the failing case, its severity, the fix now in the specification (or why there is none) and the test or run
-that covers it. The status column says whether that test or run has been run on the design and with what result, and
-names the run record where there is one.
+tree as scripted added CR-6 to CR-11. Reading the routed rate-switch limit again before release 1.2 added RR-1, and
+the check of ECO 1's plan added E1-1 to E1-6. Each row gives the failing case, its severity, the fix now in the
+specification (or why there is none) and the test or run that covers it. The status column says whether that test or
+run has been run on the design and with what result, and names the run record where there is one.
 
 First review
 ------------
@@ -349,3 +349,70 @@ release (after run 20)").
        most, switches within 3.31 clk_lo cycles; the bad input fails at every clk_rc point (phases of 0.331 to
        1.163 ns around the switches); worst pulse-width slack 4.538 ns, half-cycle paths' worst slack 0.216 ns
        (lockup-latch hold at ff) (tests/rate_switch_gate/README.rst)
+
+ECO 1 review
+------------
+
+The plan of ECO 1 (``eco/irq_drop/README.rst``) was checked against the interface document and the released netlists
+before its run, with its scripts, its sign-off configuration and a trial on run 20's layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 7 27 20 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - E1-1
+     - All 32 removed flops sit in chains 8 and 9, which fall to 1,674 and 1,654 flops against 1,680 or 1,681 in
+       the others, so the floorplan check's chain balance (1% of the longest chain) fails on the ECO's layout.
+     - high
+     - ``chains.py`` moves a segment of 13 consecutive flops on one clock root from chain 10 into chain 9, where the
+       added scan wire is least (21 um), and ``eco.tcl`` splices it before the sweep.
+     - Floorplan check and scan shift test on the ECO's layout and netlist.
+     - open until the ECO run
+   * - E1-2
+     - The change list took every net of a reconnected cell, so 30 nets whose pins did not change were routed again,
+       three clock leaves among them, and six more clock leaves that had only lost a removed flop. The frozen clock
+       tree item compares cells, places and sinks, not wires, so only timing would have shown it.
+     - medium
+     - Only nets that are new or gained a pin are listed and routed. A net that only lost pins keeps its wire. The
+       detailed route holds every other net as fixed special wiring, so the router cannot move it.
+     - The frozen check's ``nets_rerouted`` against its goal, and the clock metrics script on the ECO's layout.
+     - open until the ECO run
+   * - E1-3
+     - The plan counted 16 scan cells with a new SCD (there are 15, the 16th is engine 1's event flop, whose D
+       changes), claimed that all but 2 of the 276 cone gates already exist (235 exist, 11 only as a complement, 30
+       not at all; the copy stops at the complement of the drop condition one gate below the register) and about
+       170 changed nets.
+     - low
+     - Counts corrected in the plan.
+     - The plan's table, against ``cones.txt``, ``chains.json`` and the change list of the ECO run.
+     - fixed
+   * - E1-4
+     - The goals allowed 4 diodes among the removed cells where none are swept, counted resizes under added cells,
+       gave the antenna repair's diodes no allowance and kept room for neighbours that the held route cannot move.
+     - low
+     - Goals set from the plan's counts: removed cells exactly 84, added cells at most 10 (2 inverters, 4 repair
+       buffers, 4 diodes), no cell resized or moved, rerouted nets from the counted nets plus the repair's.
+     - Goals of the ECO's sign-off configuration.
+     - fixed
+   * - E1-5
+     - ``cones.py`` said that clock and scan-only nets were left out of the signature index, and nothing was; the
+       check after the sweep passed any surviving buffer that a removed flop had driven.
+     - low
+     - The comment states what is indexed. Any pin once driven by a removed flop must now be a chain pin (SCD, or a
+       latch's D) after the sweep, or the edit stops.
+     - Edit session of the ECO run; sign-off's equivalence on the ECO's netlist.
+     - fixed
+   * - E1-6
+     - A W1C of IRQ_STATUS[2] in the same cycle as a drop cannot be seen exactly at the ports: a later drop sets the
+       bit again before any read-back, so a design in which the clear wins passes the bench.
+     - low
+     - The bench shows W1Cs among continuous drops, and a unit test of the register block (``tb_top_regs``)
+       applies the W1C and the event in one cycle for each bit.
+     - ``make unit-top`` in the patched copy, which fails when the clear is made to win.
+     - passes on the patched RTL

@@ -350,7 +350,7 @@ def main():
     parser.add_argument("--clock-metrics", default="build/clock_metrics")
     parser.add_argument("--signoff", default="build/signoff/walvis_rch")
     parser.add_argument("--scan", default="build/scan")
-    parser.add_argument("--config", default="signoff/walvis_rch.toml")
+    parser.add_argument("--config", default="signoff/walvis_rch.common.toml")
     parser.add_argument("--limits", default="signoff/walvis_rch.limits.toml")
     parser.add_argument("--out", default="doc/integration_figures.rst")
     args = parser.parse_args()
