@@ -345,7 +345,7 @@ release (after run 20)").
        distortion's electrical effect: pulse width at every clock pin and setup and hold of the half-cycle paths.
      - Routed rate-switch simulation (``make rate-switch-gate``), its bad input ``--break-flop u_rate_mux/u_en_b_fall``,
        RTL rate-switch run, sign-off's slack group read by ``tests/rate_switch_gate/signoff_items.py``.
-     - passes on run 20's final layout: every phase around a switch equals steady running, distortion 0.044 ns at
+     - passes on run 20's and run 21's final layouts (runs/r21): every phase around a switch equals steady running, distortion 0.044 ns at
        most, switches within 3.31 clk_lo cycles; the bad input fails at every clk_rc point (phases of 0.331 to
        1.163 ns around the switches); worst pulse-width slack 4.538 ns, half-cycle paths' worst slack 0.216 ns
        (lockup-latch hold at ff) (tests/rate_switch_gate/README.rst)

@@ -189,3 +189,21 @@ otherwise. A dash means the stage was not reached. ``signoff.csv`` holds the mai
      - 0
      - 0 router, 0 antenna
      - 1.31 (cells, sign-off's figure)
+   * - 21 release 1.2, one clean ``make signoff`` and the release run
+     - ``2ad4896``
+     - final layout to GDS, whole sign-off: SIGNOFF PASS, every own check passes, release run SIGNOFF PASS
+     - +0.061 (signed-off extraction, every mode and corner)
+     - 0
+     - +0.056 (every mode and corner)
+     - 0
+     - 0 router, 0 antenna
+     - 1.31 (cells, sign-off's figure)
+   * - 22 ECO 1 trial on run 20's layout
+     - ``5c7e2fc`` and later scripts
+     - edit, repair and global route of the ECO; detailed route open (one violation against a held net)
+     - +0.06 (repair sessions, sign-off's extraction)
+     - 0
+     - +0.06
+     - -
+     - 1 router
+     - -

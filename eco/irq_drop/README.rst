@@ -18,7 +18,7 @@ bit set (the event wins, as for every other bit).
 In the RTL, the intake already forms the drop condition (``beat_full``) to set the track's flag. It now also drives
 it out as ``overflow_drop``, and each engine's register block registers it as ``sample_overflow_event``, one cycle
 after the drop. The rising-edge detector on the sticky flags goes away with its 16 flops (``sample_overflow_seen``)
-a engine. The event reaches IRQ_STATUS one cycle earlier than before, well inside the 3 clk_rc and 3 aclk cycles
+in each engine. The event reaches IRQ_STATUS one cycle earlier than before, well inside the 3 clk_rc and 3 aclk cycles
 that the interface document gives.
 
 The cone in the released netlist
@@ -29,8 +29,10 @@ syntheses and of the released final netlist gets a signature from 256 random pat
 share (input ports, register outputs and SRAM outputs, by name), with ``test_mode`` and ``scan_en`` held at 0. Before
 using the signatures, the script checks them: all 26,916 registers that the released synthesis and the final
 netlist share have the same next state, clear and preset in both (the flow dropped 98 that drove nothing).
+Signatures are a simulation, not a proof. A wrong match would leave the ECO's netlist unequal to the patched
+synthesis, which sign-off's equivalence check proves register by register.
 
-Counted on the released final layout:
+Counted on run 20's final layout, which release 1.2 rebuilds (runs/r21 compares their hashes):
 
 .. list-table::
    :header-rows: 1
@@ -52,7 +54,7 @@ Counted on the released final layout:
      - 235 have an exact copy in the final netlist, 11 only a complement and 30 none
    * - Gates added
      - 2
-     - one ``inv_1`` a engine: the copy stops at the first net that the final netlist holds, the complement of the
+     - one ``inv_1`` in each engine: the copy stops at the first net that the final netlist holds, the complement of the
        drop condition one gate below the register
    * - Scan cells whose SCD is reconnected by the removals
      - 15

@@ -44,6 +44,15 @@ def shapes(wire):
     return found
 
 
+# The router reads the guides of special nets too and stops on them, so a
+# held net's guides are kept aside with its wire.
+HOLD = os.environ.get("HOLD", "special")
+
+
+def named(boxes):
+    return [(item[0].getName(), *item[1:]) for item in boxes]
+
+
 def hold():
     held = []
     for net in block.getNets():
@@ -51,34 +60,101 @@ def hold():
         if net.isSpecial() or wire is None or net.getName() in changed:
             continue
         boxes = shapes(wire)
-        wire.detach()
-        special = odb.dbSWire_create(net, "FIXED")
-        for item in boxes:
-            odb.dbSBox_create(special, *item, "NONE")
-        net.setSpecial()
+        guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
+                  for guide in net.getGuides()]
+        special = None
+        if HOLD == "special":
+            wire.detach()
+            special = odb.dbSWire_create(net, "FIXED")
+            for item in boxes:
+                odb.dbSBox_create(special, *item, "NONE")
+            net.setSpecial()
         net.clearGuides()
-        held.append((net, wire, special))
-    print(f"ECO 1: {len(held)} unchanged nets held, {len(changed)} changed nets free")
+        held.append((net, wire, special, guides, boxes))
+    print(f"ECO 1: {len(held)} unchanged nets held, {len(changed)} nets free")
     return held
 
 
 def release(held):
-    for net, wire, special in held:
-        odb.dbSWire_destroy(special)
-        net.clearSpecial()
-        wire.attach(net)
+    moved = 0
+    for net, wire, special, guides, boxes in held:
+        if special is not None:
+            odb.dbSWire_destroy(special)
+            net.clearSpecial()
+            wire.attach(net)
+        for layer, via_layer, box, congested in guides:
+            odb.dbGuide_create(net, layer, via_layer, box, congested)
+        now = net.getWire()
+        if now is None or named(shapes(now)) != named(boxes):
+            moved += 1
+    print(f"ECO 1: {moved} held nets have other wires after routing")
+
+
+def violating_nets(report):
+    """Nets named by the router's violation report."""
+    nets = set()
+    if os.path.exists(report):
+        with open(report) as handle:
+            for line in handle:
+                if line.strip().startswith("srcs:"):
+                    for source in line.split()[1:]:
+                        kind, _, name = source.partition(":")
+                        if kind == "net" and block.findNet(name) is not None:
+                            nets.add(name)
+    return nets
+
+
+# Access points stored by the released route are cleared, so that the router
+# writes fresh ones for every pin. With them kept, its writer crashed at the
+# end of a routing call that held special nets.
+def clear_access_points():
+    patterns = set()
+    for inst in block.getInsts():
+        patterns.add((inst.getMaster().getName(), inst.getPinAccessIdx()))
+        for iterm in inst.getITerms():
+            iterm.clearPrefAccessPoints()
+    masters = {inst.getMaster().getName(): inst.getMaster() for inst in block.getInsts()}
+    for name, index in sorted(patterns):
+        if index < 0:
+            continue
+        for mterm in masters[name].getMTerms():
+            for mpin in mterm.getMPins():
+                mpin.clearPinAccess(index)
+
+
+# A violation against a held wire cannot be mended by the router, so the held
+# nets that it names are freed and the route is run again, up to three times.
+options = os.environ.get("ROUTE_OPTIONS", "")
 
 
 def route():
-    held = hold()
-    design.evalTclString(f"detailed_route -or_seed 17 -droute_end_iter 64 -verbose 1 "
-                         f"-output_drc {out}/eco1_route_drc.rpt")
-    release(held)
+    report = f"{out}/eco1_route_drc.rpt"
+    for attempt in range(4):
+        held = hold()
+        design.evalTclString(f"detailed_route -or_seed 17 -droute_end_iter 12 -verbose 1 {options} -output_drc {report}")
+        release(held)
+        named = violating_nets(report)
+        if not named:
+            break
+        freed = named - changed
+        print(f"ECO 1: violations after route {attempt + 1} name {len(named)} nets, {len(freed)} of them held")
+        if not freed or attempt == 3:
+            raise SystemExit(f"ECO 1: routing violations remain on {sorted(named)[:5]}, see {report}")
+        # A freed net is routed again from its guides, since its old wire and
+        # guides no longer agree once the changed nets are in.
+        for name in freed:
+            wire = block.findNet(name).getWire()
+            if wire is not None:
+                odb.dbWire_destroy(wire)
+        changed.update(freed)
     unrouted = [name for name in sorted(changed) if (net := block.findNet(name)) is not None
                 and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
     if unrouted:
         raise SystemExit(f"ECO 1: {len(unrouted)} changed nets without a wire after routing: {unrouted[:5]}")
 
+
+if os.environ.get("CLEAR_ACCESS", "1") == "1":
+    clear_access_points()
 
 # Routing and antenna rounds
 # Rerouted long nets can break the rule, so repair and routing repeat up to
