@@ -86,8 +86,11 @@ It then writes the released layout's instance places, runs ``cones.py``, and run
 #. ``groute`` destroys the wires of the changed nets only and routes them globally.
 #. ``route.py`` routes them in detail. The detailed router also moves wires of nets that did not change, so for each
    routing call every other net is held: its wire is detached and its shapes stand as special wires, which the
-   router treats as fixed, and afterwards the same wire is attached again. Antennas are repaired in up to three
-   rounds, each routed the same way, and fill is put back.
+   router treats as fixed, and afterwards the same wire is attached again. A violation that names a held net
+   cannot be mended that way: the held net joins the change list, the script stops with exit code 3, and
+   ``groute`` and ``route.py`` run again from the repaired database, so that the freed net gets fresh guides with
+   the changed nets (four rounds at most). Antennas are repaired in up to three rounds, each routed the same way,
+   and fill is put back.
 
 The flow's final report and GDS are then made under the variant ``eco1``.
 

@@ -57,9 +57,17 @@ eco1-run:
 	$(ECO1_ENV) MODE=full IN=$(ECO1_RESULTS)/eco1_edit.odb openroad -exit -log $(ECO1_LOGS)/eco1_full.log $(ECO1)/eco.tcl
 	$(ECO1_ENV) MODE=legacy IN=$(ECO1_RESULTS)/eco1_full.odb openroad -exit -log $(ECO1_LOGS)/eco1_legacy.log $(ECO1)/eco.tcl
 	$(ECO1_ENV) MODE=shift IN=$(ECO1_RESULTS)/eco1_legacy.odb openroad -exit -log $(ECO1_LOGS)/eco1_shift.log $(ECO1)/eco.tcl
-	$(ECO1_ENV) MODE=groute IN=$(ECO1_RESULTS)/eco1_shift.odb openroad -exit -log $(ECO1_LOGS)/eco1_groute.log $(ECO1)/eco.tcl
-	IN=$(ECO1_RESULTS)/eco1_grt.odb OUT=$(ECO1_RESULTS) openroad -python -exit -threads $(FLOW_CORES) \
-		-log $(ECO1_LOGS)/eco1_route.log $(ECO1)/route.py
+	# route.py exits with 3 when its violations name held nets: they join the
+	# change list, and global and detailed route run again, four rounds at most
+	for round in 1 2 3 4; do \
+		$(ECO1_ENV) MODE=groute IN=$(ECO1_RESULTS)/eco1_shift.odb openroad -exit \
+			-log $(ECO1_LOGS)/eco1_groute_$$round.log $(ECO1)/eco.tcl || exit 1; \
+		IN=$(ECO1_RESULTS)/eco1_grt.odb OUT=$(ECO1_RESULTS) openroad -python -exit -threads $(FLOW_CORES) \
+			-log $(ECO1_LOGS)/eco1_route_$$round.log $(ECO1)/route.py; \
+		status=$$?; \
+		[ $$status -eq 0 ] && break; \
+		[ $$status -eq 3 ] && [ $$round -lt 4 ] || { echo "ECO 1: detailed route failed in round $$round"; exit 1; }; \
+	done
 	cp $(ECO_FINAL_RESULTS)/6_1_fill.sdc $(ECO1_RESULTS)/6_1_fill.sdc
 	$(ORFS) FLOW_VARIANT=eco1 do-6_report do-gds
 

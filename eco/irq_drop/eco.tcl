@@ -136,12 +136,14 @@ proc eco1_loads { net } {
 }
 
 # Global route of the changed nets
-# One pin of each is connected again, because the incremental router has not
-# seen changes made in other sessions.
+# Their wires and old guides go. On a routed database the global router
+# routes only the nets without a wire, so that every changed net gets fresh
+# guides and no other net's guides change. (The incremental mode reroutes
+# only nets whose pins moved inside its own session, so it left the changed
+# nets on their released guides and the new nets with none.)
 if { $::env(MODE) eq "groute" } {
   source flow/pre_global_route.tcl
-  global_route -start_incremental
-  set rerouted 0
+  set names {}
   foreach name [eco1_changed net] {
     set net [$block findNet $name]
     if { $net eq "NULL" } {
@@ -150,15 +152,21 @@ if { $::env(MODE) eq "groute" } {
     if { [$net getWire] ne "NULL" } {
       odb::dbWire_destroy [$net getWire]
     }
-    set iterm [lindex [$net getITerms] 0]
-    if { $iterm ne "" } {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    incr rerouted
+    $net clearGuides
+    lappend names $name
   }
-  utl::report "ECO 1: wires of $rerouted changed nets destroyed"
-  global_route -end_incremental
+  utl::report "ECO 1: wires and guides of [llength $names] changed nets removed"
+  global_route -congestion_iterations 30 -verbose
+  set unguided {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if { [$net getTermCount] > 1 && [llength [$net getGuides]] == 0 } {
+      lappend unguided $name
+    }
+  }
+  if { [llength $unguided] } {
+    utl::error FLW 76 "ECO 1: changed nets without guides after global route: $unguided"
+  }
   write_db $::env(OUT)/eco1_grt.odb
   exit
 }

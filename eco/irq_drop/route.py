@@ -46,7 +46,6 @@ def shapes(wire):
 
 # The router reads the guides of special nets too and stops on them, so a
 # held net's guides are kept aside with its wire.
-HOLD = os.environ.get("HOLD", "special")
 
 
 def named(boxes):
@@ -62,13 +61,11 @@ def hold():
         boxes = shapes(wire)
         guides = [(guide.getLayer(), guide.getViaLayer(), guide.getBox(), guide.isCongested())
                   for guide in net.getGuides()]
-        special = None
-        if HOLD == "special":
-            wire.detach()
-            special = odb.dbSWire_create(net, "FIXED")
-            for item in boxes:
-                odb.dbSBox_create(special, *item, "NONE")
-            net.setSpecial()
+        wire.detach()
+        special = odb.dbSWire_create(net, "FIXED")
+        for item in boxes:
+            odb.dbSBox_create(special, *item, "NONE")
+        net.setSpecial()
         net.clearGuides()
         held.append((net, wire, special, guides, boxes))
     print(f"ECO 1: {len(held)} unchanged nets held, {len(changed)} nets free")
@@ -78,10 +75,9 @@ def hold():
 def release(held):
     moved = 0
     for net, wire, special, guides, boxes in held:
-        if special is not None:
-            odb.dbSWire_destroy(special)
-            net.clearSpecial()
-            wire.attach(net)
+        odb.dbSWire_destroy(special)
+        net.clearSpecial()
+        wire.attach(net)
         for layer, via_layer, box, congested in guides:
             odb.dbGuide_create(net, layer, via_layer, box, congested)
         now = net.getWire()
@@ -122,31 +118,34 @@ def clear_access_points():
                 mpin.clearPinAccess(index)
 
 
-# A violation against a held wire cannot be mended by the router, so the held
-# nets that it names are freed and the route is run again, up to three times.
+# A violation against a held wire cannot be mended by the router. The held
+# nets that it names are added to the change list and the script stops with
+# exit code 3: the global route session then destroys their wires and routes
+# them again with the changed nets, so that they come back here with fresh
+# guides (a freed wire kept its old guides, which the router refused with
+# DRT-0218), and this script runs again from that session's database.
 options = os.environ.get("ROUTE_OPTIONS", "")
+FREED = 3
 
 
 def route():
     report = f"{out}/eco1_route_drc.rpt"
-    for attempt in range(4):
-        held = hold()
-        design.evalTclString(f"detailed_route -or_seed 17 -droute_end_iter 12 -verbose 1 {options} -output_drc {report}")
-        release(held)
-        named = violating_nets(report)
-        if not named:
-            break
-        freed = named - changed
-        print(f"ECO 1: violations after route {attempt + 1} name {len(named)} nets, {len(freed)} of them held")
-        if not freed or attempt == 3:
-            raise SystemExit(f"ECO 1: routing violations remain on {sorted(named)[:5]}, see {report}")
-        # A freed net is routed again from its guides, since its old wire and
-        # guides no longer agree once the changed nets are in.
-        for name in freed:
-            wire = block.findNet(name).getWire()
-            if wire is not None:
-                odb.dbWire_destroy(wire)
-        changed.update(freed)
+    held = hold()
+    design.evalTclString(f"detailed_route -or_seed 17 -droute_end_iter 12 -verbose 1 {options} -output_drc {report}")
+    release(held)
+    named = violating_nets(report)
+    if named:
+        freed = sorted(named - changed)
+        if not freed:
+            raise SystemExit(f"ECO 1: routing violations remain on changed nets {sorted(named)[:5]}, see {report}")
+        with open(f"{out}/eco1_changes.txt", "a") as handle:
+            for name in freed:
+                handle.write(f"net {{{name}}}\n")
+        with open(f"{out}/eco1_freed.txt", "a") as handle:
+            for name in freed:
+                handle.write(f"{name}\n")
+        print(f"ECO 1: violations name {len(named)} nets, {len(freed)} of them held, now freed: {freed}")
+        raise SystemExit(FREED)
     unrouted = [name for name in sorted(changed) if (net := block.findNet(name)) is not None
                 and net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
     if unrouted:
