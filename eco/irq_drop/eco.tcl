@@ -74,8 +74,24 @@ proc eco1_record { before } {
       }
     }
   }
+  # Nets that only lost pins keep their wires, which opens.py checks
+  set lost 0
+  dict for {net pins} $was {
+    if { [dict exists $now $net] && [llength [dict get $now $net]] < [llength $pins] } {
+      set gained 0
+      foreach pin [dict get $now $net] {
+        if { $pin ni $pins } {
+          set gained 1
+        }
+      }
+      if { !$gained } {
+        puts $file [list lost $net]
+        incr lost
+      }
+    }
+  }
   close $file
-  utl::report "ECO 1: [expr { [llength $insts] / 2 }] cells and $listed nets with new pins recorded"
+  utl::report "ECO 1: [expr { [llength $insts] / 2 }] cells, $listed nets with new pins and $lost nets that only lost pins recorded"
 }
 
 # Only new cells move: every other placed cell is locked while legalizing.
