@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 (ordinary operation, limits and mode changes, and the budgets). A second review of the plan added the cases R2-1 to
 R2-6. After the first full pass, a review of the revised clock distribution added CR-1 to CR-5, and a review of the
 tree as scripted added CR-6 to CR-11. Reading the routed rate-switch limit again before release 1.2 added RR-1, and
-the check of ECO 1's plan added E1-1 to E1-6. Each row gives the failing case, its severity, the fix now in the
+the check of ECO 1's plan added E1-1 to E1-6, and its trial on run 20's layout E1-7 and E1-8. Each row gives the failing case, its severity, the fix now in the
 specification (or why there is none) and the test or run that covers it. The status column says whether that test or
 run has been run on the design and with what result, and names the run record where there is one.
 
@@ -379,8 +379,9 @@ before its run, with its scripts, its sign-off configuration and a trial on run 
        three clock leaves among them, and six more clock leaves that had only lost a removed flop. The frozen clock
        tree item compares cells, places and sinks, not wires, so only timing would have shown it.
      - medium
-     - Only nets that are new or gained a pin are listed and routed. A net that only lost pins keeps its wire. The
-       detailed route holds every other net as fixed special wiring, so the router cannot move it.
+     - Only nets that are new or whose pins changed are listed and routed. The detailed route holds every other net
+       as fixed special wiring, so the router cannot move it. (A net that only lost pins first kept its wire; E1-7
+       reverses that.)
      - The frozen check's ``nets_rerouted`` against its goal, and the clock metrics script on the ECO's layout.
      - open until the ECO run
    * - E1-3
@@ -416,3 +417,25 @@ before its run, with its scripts, its sign-off configuration and a trial on run 
        applies the W1C and the event in one cycle for each bit.
      - ``make unit-top`` in the patched copy, which fails when the clear is made to win.
      - passes on the patched RTL
+   * - E1-7
+     - E1-2's fix left nets that only lost pins on their wires. On the trial's layout sign-off's routing item found 5
+       of those 36 nets open, where the released route had passed through a removed cell's pin
+       (``u_engine0/sample_overflow[5]``, ``[7]``, ``[11]``, ``u_engine1/sample_overflow[7]`` and
+       ``u_engine0/u_engine_regs/net3490``), and 119 Min Area/li1 markers on 34 of them, where a stub had ended on a
+       removed pin and its li1 landing stood alone.
+     - high
+     - Every net whose pins changed is routed again, the nets that only lost pins too (6 clock leaves among them). A
+       net whose pins did not change keeps its wire, as E1-2 asks.
+     - Sign-off's routing and parasitics items on the ECO's layout; the clock metrics script for the leaves.
+     - open until the ECO run
+   * - E1-8
+     - The global route session used the router's incremental mode, which reroutes only nets whose pins moved within
+       its own session. It rerouted none: the changed nets kept their released guides and the two new nets had none,
+       so the detailed route could not route them.
+     - high
+     - The session removes the changed nets' wires and guides and runs the global router, which on a routed database
+       routes only the nets without a wire, and stops if a changed net is left without guides.
+     - Global route session of the ECO run (its count of routed nets) and the route's check for changed nets
+       without a wire.
+     - passes on the trial: 22 nets routed globally, as many as were changed, and every changed net has a wire
+       after the detailed route

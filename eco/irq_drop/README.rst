@@ -83,12 +83,10 @@ It then writes the released layout's instance places, runs ``cones.py``, and run
 #. ``full``, ``legacy`` and ``shift`` (with capture) read sign-off's extraction of the released layout, estimate the
    changed nets from placement, and repair slew, capacitance, setup and hold with every net and cell that the ECO
    did not make or change set dont_touch.
-#. ``opens.py`` checks the wire of every net that only lost pins. Such a net keeps its wire, but where the router
-   had passed it through a removed cell's pin it falls into pieces. The script joins the wire's segments, vias and
-   the remaining pins by touching shapes on each layer, and a net whose pins lie in more than one piece, or whose
-   wire has a piece that touches no pin, joins the change list. On run 20's layout 7 of the 36 such nets do (5
-   open, 2 with floating pieces); on the released layout, before the edit, all 36 are whole. A stub that ended on a
-   removed pin stays on a whole net: it is not trimmed.
+#. The change list holds every net that is new or whose pins changed, the nets that only lost pins among them. The
+   latter were first left on their wires, but on run 20's layout 5 of the 36 fell open where the released route had
+   passed through a removed cell's pin, and the stubs that had ended on a removed pin left li1 landings under li1's
+   minimum area (119 markers on 34 nets, sign-off's routing item). They are routed again with the rest.
 #. ``groute`` removes the wires and guides of the changed nets and runs the global router, which on a routed
    database routes only the nets without a wire. (Its incremental mode reroutes only nets whose pins moved within
    its own session, so it had left the changed nets on their released guides and the two new nets with none.)

@@ -57,8 +57,6 @@ eco1-run:
 	$(ECO1_ENV) MODE=full IN=$(ECO1_RESULTS)/eco1_edit.odb openroad -exit -log $(ECO1_LOGS)/eco1_full.log $(ECO1)/eco.tcl
 	$(ECO1_ENV) MODE=legacy IN=$(ECO1_RESULTS)/eco1_full.odb openroad -exit -log $(ECO1_LOGS)/eco1_legacy.log $(ECO1)/eco.tcl
 	$(ECO1_ENV) MODE=shift IN=$(ECO1_RESULTS)/eco1_legacy.odb openroad -exit -log $(ECO1_LOGS)/eco1_shift.log $(ECO1)/eco.tcl
-	IN=$(ECO1_RESULTS)/eco1_shift.odb OUT=$(ECO1_RESULTS) openroad -python -exit \
-		-log $(ECO1_LOGS)/eco1_opens.log $(ECO1)/opens.py
 	# route.py exits with 3 when its violations name held nets: they join the
 	# change list, and global and detailed route run again, four rounds at most
 	for round in 1 2 3 4; do \

@@ -52,9 +52,13 @@ proc eco1_net_pins { connections } {
 }
 
 # Changes of this session, added to the list
-# Cells are listed as eco_changes finds them. Nets are listed only where they
-# are new or gained a pin: a net that only lost pins keeps its wire, so that a
-# clock leaf that lost a removed flop is not routed again.
+# Cells are listed as eco_changes finds them. Nets are listed where they are
+# new or their pins changed. A net that only lost pins is routed again too:
+# where the released route had passed through a removed cell's pin its wire
+# falls into pieces, and where it ended there, the stub's li1 landing alone
+# breaks li1's minimum area (the trial on run 20's layout: 5 open nets and 119
+# Min Area/li1 markers on 34 of 36 such nets). A net whose pins did not
+# change keeps its wire.
 proc eco1_record { before } {
   lassign [eco_changes $before] insts nets
   set was [eco1_net_pins $before]
@@ -74,7 +78,6 @@ proc eco1_record { before } {
       }
     }
   }
-  # Nets that only lost pins keep their wires, which opens.py checks
   set lost 0
   dict for {net pins} $was {
     if { [dict exists $now $net] && [llength [dict get $now $net]] < [llength $pins] } {
@@ -85,7 +88,7 @@ proc eco1_record { before } {
         }
       }
       if { !$gained } {
-        puts $file [list lost $net]
+        puts $file [list net $net]
         incr lost
       }
     }
