@@ -1,0 +1,83 @@
+# Rule check around ECO 1's routed nets, with every wire in its final form
+#
+# While the changed nets are routed, every other net stands as fixed special
+# wiring, and the router's own checks during routing missed a met1 spacing
+# violation between a rerouted clock leaf and a held net's via landing
+# (runs/r23). So once the held wires are back as ordinary wires, the router's
+# checker runs again over each changed net's extent, 2 um wider on every
+# side, and the nets that its violations name are returned.
+
+import odb
+
+MARGIN_UM = 2.0
+
+
+def wire_extent(wire):
+    """Lower-left and upper-right corners of a wire's segments and vias."""
+    xs, ys = [], []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(shape):
+            box = shape.shape.getBox()
+            xs += [box.xMin(), box.xMax()]
+            ys += [box.yMin(), box.yMax()]
+    return (min(xs), min(ys), max(xs), max(ys)) if xs else None
+
+
+def merged(boxes):
+    """Boxes merged until none overlaps another."""
+    boxes = list(boxes)
+    changed = True
+    while changed:
+        changed = False
+        result = []
+        for box in boxes:
+            for index, other in enumerate(result):
+                if box[0] <= other[2] and other[0] <= box[2] and box[1] <= other[3] and other[1] <= box[3]:
+                    result[index] = (min(box[0], other[0]), min(box[1], other[1]),
+                                     max(box[2], other[2]), max(box[3], other[3]))
+                    changed = True
+                    break
+            else:
+                result.append(box)
+        boxes = result
+    return boxes
+
+
+def named_nets(block, report):
+    nets = set()
+    with open(report) as handle:
+        for line in handle:
+            if line.strip().startswith("srcs:"):
+                for source in line.split()[1:]:
+                    kind, _, name = source.partition(":")
+                    if kind == "net" and block.findNet(name) is not None:
+                        nets.add(name)
+    return nets
+
+
+def check(design, block, names, report):
+    """Nets named by violations around the given nets, and the count of
+    violations. A report that cannot be read stops the script."""
+    margin = block.micronsToDbu(MARGIN_UM)
+    boxes = []
+    for name in sorted(names):
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            continue
+        extent = wire_extent(net.getWire())
+        if extent:
+            boxes.append((extent[0] - margin, extent[1] - margin, extent[2] + margin, extent[3] + margin))
+    nets = set()
+    count = 0
+    for index, box in enumerate(merged(boxes)):
+        path = f"{report}.{index}"
+        design.evalTclString(f"drt::check_drc -box {{{box[0]} {box[1]} {box[2]} {box[3]}}} -output_file {path}")
+        with open(path) as handle:
+            count += sum(1 for line in handle if line.startswith("violation type:"))
+        nets |= named_nets(block, path)
+    print(f"ECO 1: rule check over {len(boxes)} routed nets in {len(merged(boxes))} windows: {count} violations")
+    return nets, count
