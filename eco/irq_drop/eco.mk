@@ -57,14 +57,18 @@ eco1-run:
 	$(ECO1_ENV) MODE=full IN=$(ECO1_RESULTS)/eco1_edit.odb openroad -exit -log $(ECO1_LOGS)/eco1_full.log $(ECO1)/eco.tcl
 	$(ECO1_ENV) MODE=legacy IN=$(ECO1_RESULTS)/eco1_full.odb openroad -exit -log $(ECO1_LOGS)/eco1_legacy.log $(ECO1)/eco.tcl
 	$(ECO1_ENV) MODE=shift IN=$(ECO1_RESULTS)/eco1_legacy.odb openroad -exit -log $(ECO1_LOGS)/eco1_shift.log $(ECO1)/eco.tcl
-	# route.py exits with 3 when its violations name held nets: they join the
-	# change list, and global and detailed route run again, four rounds at most
+	# route.py and route_check.py exit with 3 when violations name held nets:
+	# they join the change list, and global and detailed route run again, four
+	# rounds at most
 	for round in 1 2 3 4; do \
 		$(ECO1_ENV) MODE=groute IN=$(ECO1_RESULTS)/eco1_shift.odb openroad -exit \
 			-log $(ECO1_LOGS)/eco1_groute_$$round.log $(ECO1)/eco.tcl || exit 1; \
 		IN=$(ECO1_RESULTS)/eco1_grt.odb OUT=$(ECO1_RESULTS) openroad -python -exit -threads $(FLOW_CORES) \
 			-log $(ECO1_LOGS)/eco1_route_$$round.log $(ECO1)/route.py; \
 		status=$$?; \
+		[ $$status -eq 0 ] && { IN=$(ECO1_RESULTS)/6_1_fill.odb OUT=$(ECO1_RESULTS) CORES=$(FLOW_CORES) \
+			openroad -python -exit -log $(ECO1_LOGS)/eco1_route_check_$$round.log $(ECO1)/route_check.py; \
+			status=$$?; }; \
 		[ $$status -eq 0 ] && break; \
 		[ $$status -eq 3 ] && [ $$round -lt 4 ] || { echo "ECO 1: detailed route failed in round $$round"; exit 1; }; \
 	done

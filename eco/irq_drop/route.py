@@ -8,13 +8,9 @@
 
 import os
 import re
-import sys
 
 import odb
 from openroad import Design, Tech
-
-sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-import route_check  # noqa: E402
 
 tech = Tech()
 design = Design(tech)
@@ -94,7 +90,15 @@ def violating_nets(report):
     """Nets named by the router's violation report."""
     if not os.path.exists(report):
         raise SystemExit(f"ECO 1: the router wrote no violation report ({report})")
-    return route_check.named_nets(block, report)
+    nets = set()
+    with open(report) as handle:
+        for line in handle:
+            if line.strip().startswith("srcs:"):
+                for source in line.split()[1:]:
+                    kind, _, name = source.partition(":")
+                    if kind == "net" and block.findNet(name) is not None:
+                        nets.add(name)
+    return nets
 
 
 # Access points stored by the released route are cleared, so that the router
@@ -131,12 +135,6 @@ def route():
     design.evalTclString(f"detailed_route -or_seed 17 -droute_end_iter 12 -verbose 1 {options} -output_drc {report}")
     release(held)
     named = violating_nets(report)
-    if not named:
-        # the router's checker again, with the held wires back as ordinary
-        # wires (route_check.py)
-        named, count = route_check.check(design, block, changed, f"{out}/eco1_route_check.rpt")
-        if count and not named:
-            raise SystemExit(f"ECO 1: {count} violations after routing name no net, see {out}/eco1_route_check.rpt.*")
     if named:
         freed = sorted(named - changed)
         if not freed:

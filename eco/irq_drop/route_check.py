@@ -1,11 +1,21 @@
-# Rule check around ECO 1's routed nets, with every wire in its final form
+# Rule check around ECO 1's routed nets, with every wire in its final form,
+# run with openroad -python on route.py's result
 #
 # While the changed nets are routed, every other net stands as fixed special
 # wiring, and the router's own checks during routing missed a met1 spacing
 # violation between a rerouted clock leaf and a held net's via landing
-# (runs/r23). So once the held wires are back as ordinary wires, the router's
-# checker runs again over each changed net's extent, 2 um wider on every
-# side, and the nets that its violations name are returned.
+# (runs/r23). The checker, run in the routing session, still saw the held
+# wires as special and missed it too, so it runs here, in a session of its
+# own, over each changed net's extent, 2 um wider on every side. A held net
+# that a violation names joins the change list and the script stops with exit
+# code 3, as route.py does; a violation between changed nets alone, or one
+# that names no net, stops it with an error.
+#
+# IN: route.py's 6_1_fill.odb; OUT: the folder with eco1_changes.txt.
+
+import os
+import re
+import sys
 
 import odb
 
@@ -81,3 +91,35 @@ def check(design, block, names, report):
         nets |= named_nets(block, path)
     print(f"ECO 1: rule check over {len(boxes)} routed nets in {len(merged(boxes))} windows: {count} violations")
     return nets, count
+
+
+if __name__ == "__main__":
+    from openroad import Design, Tech
+
+    tech = Tech()
+    design = Design(tech)
+    design.readDb(os.environ["IN"])
+    block = design.getBlock()
+    out = os.environ["OUT"]
+    design.evalTclString(f"set_thread_count {os.environ.get('CORES', '1')}")
+    changed = set()
+    with open(f"{out}/eco1_changes.txt") as handle:
+        for line in handle:
+            match = re.match(r"net \{?(.*?)\}?$", line.strip())
+            if match:
+                changed.add(match.group(1))
+    named, count = check(design, block, changed, f"{out}/eco1_route_check.rpt")
+    if count and not named:
+        sys.exit(f"ECO 1: {count} violations name no net, see {out}/eco1_route_check.rpt.*")
+    freed = sorted(named - changed)
+    if named and not freed:
+        sys.exit(f"ECO 1: violations between changed nets remain: {sorted(named)[:5]}")
+    if freed:
+        with open(f"{out}/eco1_changes.txt", "a") as handle:
+            for name in freed:
+                handle.write(f"net {{{name}}}\n")
+        with open(f"{out}/eco1_freed.txt", "a") as handle:
+            for name in freed:
+                handle.write(f"{name}\n")
+        print(f"ECO 1: the rule check names {len(named)} nets, {len(freed)} of them held, now freed: {freed}")
+        sys.exit(3)
