@@ -62,6 +62,9 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# nets_rerouted: 22 nets new or with new pins, 36 that only lost pins and 84
+# that go with the removed cells (142, the plan's count), and 10 for held nets
+# that the route or its rule check frees and for repair buffers' nets
 [[goal]]
 figure = "nets_rerouted"
-max = 400
+max = 152

@@ -97,6 +97,10 @@ It then writes the released layout's instance places, runs ``cones.py``, and run
    ``groute`` and ``route.py`` run again from the repaired database, so that the freed net gets fresh guides with
    the changed nets (four rounds at most). Antennas are repaired in up to three rounds, each routed the same way,
    and fill is put back.
+#. ``route_check.py`` runs the router's checker again, in a session of its own, over every changed net's extent
+   with 2 um to spare. The router's checks while routing, and the checker in the routing session, saw the held
+   wires as special wiring and missed a met1 spacing violation that sign-off found (runs/r23). A held net that it
+   names is freed in the same way.
 
 The flow's final report and GDS are then made under the variant ``eco1``.
 
@@ -136,9 +140,10 @@ Its own targets are goals on the figures that the frozen check gives:
      - none
      - 0
    * - ``nets_rerouted``
-     - the nets that are new or gain a pin, and the nets of removed cells, whose wires go (counted on the trial)
-     - 10 for repair and antenna rounds
-     - see the configuration
+     - 142: 22 nets that are new or gain a pin, 36 that only lose pins, and 84 that go with the removed cells
+       (sign-off counts a removed net as rerouted; runs/r23 measured 143 with one freed net)
+     - 10 for held nets that the route or its rule check frees, and for repair buffers' nets
+     - at most 152
 
 Verification of the change
 --------------------------
