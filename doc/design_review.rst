@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone, by work
 (ordinary operation, limits and mode changes, and the budgets). A second review of the plan added the cases R2-1 to
 R2-6. After the first full pass, a review of the revised clock distribution added CR-1 to CR-5, and a review of the
 tree as scripted added CR-6 to CR-11. Reading the routed rate-switch limit again before release 1.2 added RR-1, and
-the check of ECO 1's plan added E1-1 to E1-6, and its trial on run 20's layout E1-7 and E1-8. Each row gives the failing case, its severity, the fix now in the
+the check of ECO 1's plan added E1-1 to E1-6, its trial on run 20's layout E1-7 and E1-8, and its make run E1-9. Each row gives the failing case, its severity, the fix now in the
 specification (or why there is none) and the test or run that covers it. The status column says whether that test or
 run has been run on the design and with what result, and names the run record where there is one.
 
@@ -373,7 +373,8 @@ before its run, with its scripts, its sign-off configuration and a trial on run 
      - ``chains.py`` moves a segment of 13 consecutive flops on one clock root from chain 10 into chain 9, where the
        added scan wire is least (21 um), and ``eco.tcl`` splices it before the sweep.
      - Floorplan check and scan shift test on the ECO's layout and netlist.
-     - open until the ECO run
+     - passes on the make run's layout (runs/r23): chains of 1667 to 1681 flops, balanced by the floorplan check,
+       and the scan shift test passes on the ECO's netlist (16 chains, 0 mismatches)
    * - E1-2
      - The change list took every net of a reconnected cell, so 30 nets whose pins did not change were routed again,
        three clock leaves among them, and six more clock leaves that had only lost a removed flop. The frozen clock
@@ -383,7 +384,8 @@ before its run, with its scripts, its sign-off configuration and a trial on run 
        as fixed special wiring, so the router cannot move it. (A net that only lost pins first kept its wire; E1-7
        reverses that.)
      - The frozen check's ``nets_rerouted`` against its goal, and the clock metrics script on the ECO's layout.
-     - open until the ECO run
+     - passes on runs/r23's layout: no held wire changed in any route round, 143 nets rerouted (142 counted and
+       one freed) against the goal of 152, clock metrics pass (insertion 2.835 ns, clk_rc skew 0.414 ns)
    * - E1-3
      - The plan counted 16 scan cells with a new SCD (there are 15, the 16th is engine 1's event flop, whose D
        changes), claimed that all but 2 of the 276 cone gates already exist (235 exist, 11 only as a complement, 30
@@ -427,7 +429,7 @@ before its run, with its scripts, its sign-off configuration and a trial on run 
      - Every net whose pins changed is routed again, the nets that only lost pins too (6 clock leaves among them). A
        net whose pins did not change keeps its wire, as E1-2 asks.
      - Sign-off's routing and parasitics items on the ECO's layout; the clock metrics script for the leaves.
-     - open until the ECO run
+     - passes on runs/r23's layout: parasitics and lvs pass, no li.6 marker
    * - E1-8
      - The global route session used the router's incremental mode, which reroutes only nets whose pins moved within
        its own session. It rerouted none: the changed nets kept their released guides and the two new nets had none,
@@ -439,3 +441,16 @@ before its run, with its scripts, its sign-off configuration and a trial on run 
        without a wire.
      - passes on the trial: 22 nets routed globally, as many as were changed, and every changed net has a wire
        after the detailed route
+   * - E1-9
+     - The held wires stand as special wiring while the changed nets are routed, and the router's checks then miss
+       some spacing to them: sign-off found a met1 spacing violation (m1.2) between the rerouted clock leaf
+       ``free_leaf_23_net`` and the via landing of held net ``cfg_wdata[20]``, which the router had not reported. Its
+       checker, run in the routing session, missed it as well.
+     - high
+     - ``route_check.py`` runs the router's checker in a session of its own on the routed database, over every
+       changed net's extent with 2 um to spare, and frees a held net that a violation names (exit code 3, another
+       route round).
+     - ``route_check.py`` on the make run's layout and on the released layout; sign-off's routing and drc items on
+       the ECO's layout.
+     - the check finds the violation on the make run's layout and nothing on the released layout; the route round with ``cfg_wdata[20]`` freed was not finished, so the fix
+       is open (runs/r23)

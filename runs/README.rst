@@ -207,3 +207,12 @@ otherwise. A dash means the stage was not reached. ``signoff.csv`` holds the mai
      - -
      - 1 router
      - -
+   * - 23 ECO 1 routed: trial on run 20's layout, then ``make eco1-run`` and ``make signoff-eco1-run`` on run 21's
+     - ``18db845``, route check from ``46c1f5f``
+     - ECO layout to GDS and its whole sign-off: 27 items pass, routing and drc fail on one met1 spacing
+     - +0.061 (sign-off)
+     - 0
+     - +0.056 (sign-off)
+     - 0
+     - 1 (m1.2)
+     - 1.31 (cells, sign-off's figure)

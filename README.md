@@ -20,8 +20,11 @@ that build. Setup and hold are met in every mode at every corner, slew and capac
 the insertion cap is met with 2.835 ns at ss from every clock pin. The layout is run 20's, byte for byte.
 
 ECO 1, the first change after release (every dropped sample beat sets IRQ_STATUS[2]), is scripted
-(`eco/irq_drop/README.rst`) and has run as a trial on run 20's layout up to its detailed route, which is open (runs/r22); its clean `make signoff` and release
-1.3 are still open (see Closed and open).
+(`eco/irq_drop/README.rst`) and is not signed off. `make eco1-run` and `make signoff-eco1-run` on run 21's build
+(run 23, commit `18db845`) gave an ECO layout on which 27 sign-off items pass, the frozen check and equivalence among
+them, and every own check passes; routing and drc fail on one met1 spacing violation against a held wire, which a
+rule check added since (`46c1f5f`) finds and hands back to the route. Its clean `make signoff` and release 1.3 are
+still open (see Closed and open).
 
 ## Targets and measured results
 
@@ -75,12 +78,20 @@ within its tolerance; and release 1.2, signed off (tagged `v1.2`, release run pa
 
 Open:
 
-- ECO 1 (every dropped sample beat sets IRQ_STATUS[2]). Its patch, scripts, plan, review (E1-1 to E1-6) and
+- ECO 1 (every dropped sample beat sets IRQ_STATUS[2]). Its patch, scripts, plan, review (E1-1 to E1-9) and
   sign-off configuration (`signoff/walvis_rch_eco1.toml`) are in place, and the patched bench, coverage and mutants
-  pass. `make signoff` now builds release 1.2 and then ECO 1 and signs off both, but that run has not been made, so
-  release 1.3 does not exist yet. The trial on run 20's layout (runs/r22) reached the global route; its detailed route ends with one spacing violation against a held wire, so no ECO layout or ECO sign-off figure exists yet.
-- `.ci/run` passed at `5717bf3` in 8 minutes 41 seconds, from a fresh clone with an empty `HOME`; the landing of
-  this session adds the patched bench (`make eco1-bench`) to it.
+  pass. Run 23 ([runs/r23](runs/r23_eco1_rehearsal.rst)) ran `make eco1-run` and `make signoff-eco1-run` on run 21's
+  build at `18db845`: 2 cells added, 84 removed, none resized or moved, 143 nets rerouted; setup slack 0.060894 ns
+  and hold 0.05552 ns against release 1.2's 0.060933 and 0.056045; every own check passes, scan shift on the ECO's
+  netlist included; `SIGNOFF FAIL walvis_rch-eco1` on routing and drc, one met1 spacing between a rerouted clock
+  leaf and a held net's via landing that the router did not report. `route_check.py` (from `46c1f5f`) finds it and
+  frees the held net; whether the next route round then closes is in runs/r23. `make signoff` from a clean checkout
+  has not been run with ECO 1, so release 1.3 does not exist yet, and the ECO's rows in `runs/signoff.csv` are not
+  written.
+- `make signoff` with ECO 1 is estimated at about 6 hours 20 minutes at `FLOW_CORES=8` (release 1.2's 4 hours 54
+  minutes, ECO 1's stages 71 minutes with two route rounds, its sign-off 38 minutes) plus any further route
+  round.
+- `.ci/run` passed at `857b260` in 549 seconds, with the patched bench (`make eco1-bench`) in it.
 
 Known weaknesses:
 
@@ -111,7 +122,12 @@ Known weaknesses:
   check on the ECO's netlist is what proves the patch.
 - ECO 1's detailed route holds every unchanged net as special wiring for each routing call. The router's writer
   crashed at the end of such a call until the released route's stored access points were cleared first, and a
-  violation against a held wire is mended only by freeing that net and routing it again (runs/r22).
+  violation against a held wire is mended only by freeing that net and routing it again in a new round, which costs
+  a whole route round (about 25 minutes, pin access of the whole layout included). While routing, the router and its
+  checker miss some spacing to held wires, so a separate rule check must follow (E1-9, runs/r23).
+- ECO 1 routes again every net whose pins changed, nets that only lost pins included (E1-7): six clock leaves among
+  them get new wires. The clock metrics pass on run 23's layout, but the leaves are not held to their released
+  wires.
 - The rule that a W1C of an IRQ_STATUS bit loses to an event in the same cycle cannot be seen at the ports, since a
   later event sets the bit again before any read-back. A unit test of the register block carries it (E1-6).
 
@@ -152,8 +168,8 @@ sign-off run, and beside them ECO 1 on that layout with its own sign-off run and
 does release 1.2 alone, as `make signoff` did up to release 1.2's commit. At `FLOW_CORES=8 SIGNOFF_CORES=8` release
 1.2 took 4 hours 30 minutes in run 19 and about the same in runs 20 and 21: the base layout 1 hour 30 minutes, the
 ECO round 1 hour 30 minutes, the repair pass 30 and 22 minutes, and the sign-off run with the own checks beside it
-32 minutes. The patched copy is synthesized beside the base flow, and ECO 1's own stages have not yet run end to end
-(runs/r22). Each figure holds at that thread count, since the flow's results repeat exactly only at a fixed
+32 minutes. The patched copy is synthesized beside the base flow. ECO 1's own stages took 71 minutes in run 23 (two
+route rounds) and its sign-off run with the own checks beside it 38 minutes. Each figure holds at that thread count, since the flow's results repeat exactly only at a fixed
 one. `build/` may be a link to a cache folder.
 
 | Command | What it does |
