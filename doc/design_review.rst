@@ -448,9 +448,10 @@ before its run, with its scripts, its sign-off configuration and a trial on run 
        checker, run in the routing session, missed it as well.
      - high
      - ``route_check.py`` runs the router's checker in a session of its own on the routed database, over every
-       changed net's extent with 2 um to spare, and frees a held net that a violation names (exit code 3, another
-       route round).
+       changed net's extent with 2 um to spare, and frees a held net that a violation with a changed net names
+       (exit code 3, another route round). Violations among held wires alone are counted apart.
      - ``route_check.py`` on the make run's layout and on the released layout; sign-off's routing and drc items on
        the ECO's layout.
-     - the check finds the violation on the make run's layout and nothing on the released layout; the route round with ``cfg_wdata[20]`` freed was not finished, so the fix
-       is open (runs/r23)
+     - the check finds the violation on the make run's layout and nothing on the released layout; the next round, with ``cfg_wdata[20]`` freed,
+       ended with a met1 short against another held net, which the check found and the router had not reported.
+       Open: the router does not keep its spacing to held wiring (runs/r23)

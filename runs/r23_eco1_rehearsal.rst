@@ -92,6 +92,18 @@ From the make run's repaired database, with its change list (``_1467_`` freed), 
 by hand at 8 threads: global route, ``route.py`` and the rule check in a session of its own. The route round gave
 what the make run's second round gave, as far as it was compared: no violation reported while routing, and the same
 one found by the rule check,
-which named ``cfg_wdata[20]`` and stopped with exit code 3. A further round with ``cfg_wdata[20]`` freed (60 nets
-free, 84,287 held) started at 16:52 and had not finished its pin access after 20 minutes, on one core, when the
-record was written; it was stopped unfinished. Whether freeing that net closes the route is not known.
+which named ``cfg_wdata[20]`` and stopped with exit code 3. A further round with ``cfg_wdata[20]`` freed (60 nets free, 84,287 held) ran from 16:52 to 17:18. The router
+again reported no violation and no held wire changed, but the rule check found 8 violations: a met1 short between
+the rerouted ``u_engine0/u_engine_regs/net3490`` and held ``u_engine0/u_gain/gain_ring[12][8]``, and 7 met2 and met3
+spacing markers on the held clock-trunk net ``engine1_node_1_0_net`` alone, in a window that the new freed net
+widened. The trunk's markers name no changed net: its wires are the released ones, which sign-off passed, and the
+checker holds that non-default-rule net to other spacing than sign-off does. ``route_check.py`` now acts only on
+violations that name a changed net; on this database it frees ``gain_ring[12][8]`` (1 violation, 7 among held wires
+alone), and on the make run's database it still frees ``cfg_wdata[20]``. No round with ``gain_ring[12][8]`` freed
+has run.
+
+The route thus does not converge by itself: each round frees one held net that the router, given held wires as
+special wiring, routed a changed net too close to or across, and the router reports none of them. Three different
+remedies have now been tried on this route (held special wiring with cleared access points, freeing named nets
+through fresh guides, a rule check in its own session); the cause, that the router does not keep its spacing to
+special wiring, is not mended.

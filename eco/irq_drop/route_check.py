@@ -7,7 +7,7 @@
 # (runs/r23). The checker, run in the routing session, still saw the held
 # wires as special and missed it too, so it runs here, in a session of its
 # own, over each changed net's extent, 2 um wider on every side. A held net
-# that a violation names joins the change list and the script stops with exit
+# that a violation with a changed net names joins the change list and the script stops with exit
 # code 3, as route.py does; a violation between changed nets alone, or one
 # that names no net, stops it with an error.
 #
@@ -57,16 +57,19 @@ def merged(boxes):
     return boxes
 
 
-def named_nets(block, report):
-    nets = set()
+def violations(block, report):
+    """Net names of each violation in a checker report."""
+    found = []
     with open(report) as handle:
         for line in handle:
-            if line.strip().startswith("srcs:"):
+            if line.startswith("violation type:"):
+                found.append(set())
+            elif line.strip().startswith("srcs:") and found:
                 for source in line.split()[1:]:
                     kind, _, name = source.partition(":")
                     if kind == "net" and block.findNet(name) is not None:
-                        nets.add(name)
-    return nets
+                        found[-1].add(name)
+    return found
 
 
 def check(design, block, names, report):
@@ -81,15 +84,27 @@ def check(design, block, names, report):
         extent = wire_extent(net.getWire())
         if extent:
             boxes.append((extent[0] - margin, extent[1] - margin, extent[2] + margin, extent[3] + margin))
+    # A violation that names no changed net lies among held wires, which are
+    # the released ones unchanged (route.py compares them), and sign-off
+    # passed those; the checker here holds a non-default-rule net to other
+    # spacing than sign-off does (the clock trunks), so such a violation is
+    # counted apart and not acted on.
     nets = set()
     count = 0
+    held_only = 0
     for index, box in enumerate(merged(boxes)):
         path = f"{report}.{index}"
         design.evalTclString(f"drt::check_drc -box {{{box[0]} {box[1]} {box[2]} {box[3]}}} -output_file {path}")
-        with open(path) as handle:
-            count += sum(1 for line in handle if line.startswith("violation type:"))
-        nets |= named_nets(block, path)
-    print(f"ECO 1: rule check over {len(boxes)} routed nets in {len(merged(boxes))} windows: {count} violations")
+        for sources in violations(block, path):
+            if sources & names:
+                count += 1
+                nets |= sources
+            elif sources:
+                held_only += 1
+            else:
+                count += 1
+    print(f"ECO 1: rule check over {len(boxes)} routed nets in {len(merged(boxes))} windows: {count} violations "
+          f"that touch a changed net or name none, {held_only} among held wires alone")
     return nets, count
 
 

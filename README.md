@@ -23,7 +23,8 @@ ECO 1, the first change after release (every dropped sample beat sets IRQ_STATUS
 (`eco/irq_drop/README.rst`) and is not signed off. `make eco1-run` and `make signoff-eco1-run` on run 21's build
 (run 23, commit `18db845`) gave an ECO layout on which 27 sign-off items pass, the frozen check and equivalence among
 them, and every own check passes; routing and drc fail on one met1 spacing violation against a held wire, which a
-rule check added since (`46c1f5f`) finds and hands back to the route. Its clean `make signoff` and release 1.3 are
+rule check added since finds; a further route round
+then met another such violation, so the ECO's detailed route is still open. Its clean `make signoff` and release 1.3 are
 still open (see Closed and open).
 
 ## Targets and measured results
@@ -84,8 +85,10 @@ Open:
   build at `18db845`: 2 cells added, 84 removed, none resized or moved, 143 nets rerouted; setup slack 0.060894 ns
   and hold 0.05552 ns against release 1.2's 0.060933 and 0.056045; every own check passes, scan shift on the ECO's
   netlist included; `SIGNOFF FAIL walvis_rch-eco1` on routing and drc, one met1 spacing between a rerouted clock
-  leaf and a held net's via landing that the router did not report. `route_check.py` (from `46c1f5f`) finds it and
-  frees the held net; whether the next route round then closes is in runs/r23. `make signoff` from a clean checkout
+  leaf and a held net's via landing that the router did not report. `route_check.py` finds it and frees the held net,
+  but the round after that ended with a met1 short against another held net, again unreported by the router
+  (runs/r23): the held route does not converge, and its cause, that the router does not keep its spacing to
+  held wiring, is not mended. `make signoff` from a clean checkout
   has not been run with ECO 1, so release 1.3 does not exist yet, and the ECO's rows in `runs/signoff.csv` are not
   written.
 - `make signoff` with ECO 1 is estimated at about 6 hours 20 minutes at `FLOW_CORES=8` (release 1.2's 4 hours 54
