@@ -117,8 +117,9 @@ Resets
 
 At power-up clk_hi, clk_lo and aclk must run, ``test_mode`` and ``scan_en`` must be low, and ``rst_n`` and
 ``aresetn`` must be low together for at least 8 clk_lo cycles. ``rate_legacy`` may take any value while ``rst_n`` is
-low, and clk_rc starts on the clock that it selects when ``rst_n`` rises. Both resets assert asynchronously and are
-released inside the block through two-flop synchronizers. The release order is free.
+low, and clk_rc starts on the clock that it selects when ``rst_n`` rises. ``rate_legacy`` stays steady for 8 clk_lo
+cycles after ``rst_n`` rises and after each change. Both resets assert asynchronously and are released inside the
+block through two-flop synchronizers. The release order is free.
 
 After power-up each reset may be asserted alone, for as little as one cycle of its clock:
 
@@ -154,7 +155,8 @@ Rate switch
 
 - change ``rate_legacy`` only after ``afe_valid`` and ``fmt_ready`` have both been low for 2 cycles of the current
   clock,
-- keep both low until 8 clk_lo cycles after the change.
+- keep both low until 8 clk_lo cycles after the change,
+- keep ``rate_legacy`` steady for 8 clk_lo cycles after ``rst_n`` rises and after each change.
 
 clk_rc pauses during the switch and then runs on the new clock. The switch is complete within 8 clk_lo cycles, and the
 rate mux passes no phase shorter than those of the selected clock. Its own duty-cycle distortion and the tree's still
@@ -263,6 +265,5 @@ target itself. Where a figure is over its limit, the clock metrics run and sign-
 Not covered
 -----------
 
-- Insertion and skew at tt are not measured, because the clock metrics script runs the slow and fast corners only.
 - The AXI4-Lite port registers have no spread of their own in the budget table.
 - IR drop is static. No dynamic drop or electromigration limit is analysed for the chip.

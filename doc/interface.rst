@@ -193,8 +193,9 @@ Ports
 Port timing
 ~~~~~~~~~~~
 
-The external delays below are counted from the clock at the block's pins. Minimum input and output delays are 0 ns.
-Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 10 fF, clocks included.
+The external delays below are counted from the mean clock arrival at the block's registers, not from the clock pin.
+The integration notes (Port budgets) give that arrival for each clock and corner. Minimum input and output delays are
+0 ns. Every input is driven by ``sky130_fd_sc_hd__buf_4`` and every output drives 10 fF, clocks included.
 
 .. list-table::
    :header-rows: 1
@@ -366,7 +367,7 @@ register.
      - SYNC
      - RW
      - 0x0001F35A
-     - [15:0] sync mark (0xF35A). [17:16] tolerance in bit errors (1).
+     - [15:0] sync mark (0xF35A), bit 15 of the mark is its first bit on tape. [17:16] tolerance in bit errors (1).
    * - 0x14
      - ACQ
      - RW
@@ -451,6 +452,8 @@ Tap 0 weighs the newest sample, so EQ0 = 0x00000100 passes the signal through un
 word later discarded by a loss of sync, and not those of dropped words. The lost count, BYTES and FREQ keep their
 values while a track is disabled and are cleared only by ``rst_n``.
 
+Bits outside the listed fields read 0 and ignore writes, so FREQ and GLOBAL_FREQ read 0 in bits 31:16.
+
 Recommended settings
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -492,8 +495,10 @@ Interrupts
 ----------
 
 IRQ_STATUS collects events from all 32 tracks, and ``irq`` is high while any bit is set in both IRQ_STATUS and
-IRQ_ENABLE. The level is formed on clk_rc and reaches ``irq`` through a two-stage synchronizer on aclk, so ``irq``
-follows an event, or the W1C write that clears it, within about 3 clk_rc and 3 aclk cycles.
+IRQ_ENABLE. The level is formed on clk_rc and reaches ``irq`` through a two-stage synchronizer on aclk. ``irq``
+follows within 3 clk_rc and 3 aclk cycles of the clk_rc edge at which the event takes place (a sync state changes,
+or a beat or word is dropped), and within 1 clk_rc and 3 aclk cycles of the edge at which a write to IRQ_STATUS or
+IRQ_ENABLE is applied.
 
 .. list-table::
    :header-rows: 1
@@ -534,7 +539,8 @@ becomes OFF and its unread words in the byte buffer are discarded. A word that i
 stream when the track is disabled is still sent, and so are words already in the output queues. A track must stay
 disabled for at least 32 clk_rc cycles before it is enabled again, so that its slots still in the pipeline have left
 and every unit has cleared its state. Register writes through the bridge can come as close as about 13 clk_rc cycles,
-so software waits, for example 1 us, which is enough at both rates.
+so software waits, for example 1 us, which is enough at both rates. The TSTATUS flags stay set across a disable and a
+new start until they are cleared by W1C or ``rst_n``.
 
 Configuration changes while tracks run
 --------------------------------------
@@ -619,7 +625,7 @@ Requests that meet
    * - Stream word offered when ``rst_n`` asserts
      - ``fmt_valid`` falls at once and the word is lost.
    * - Both engines offer a word in the same cycle
-     - Round robin. The first time after ``rst_n`` engine 1 goes first, and then the engines alternate.
+     - Round robin: the engine not served last goes first. After ``rst_n`` engine 0 counts as served last.
    * - Several tracks of one engine have a complete word
      - Round robin, starting after the track served last. After ``rst_n`` track 0 of the engine is first.
    * - Beat for a disabled track
@@ -639,7 +645,8 @@ Requests that meet
    * - Read of a status or counter register while it changes
      - Returns the value in the clk_rc cycle in which the bridge applies the read.
    * - ``rate_legacy`` changed while ``rst_n`` is low
-     - Free. clk_rc starts on the clock selected when ``rst_n`` rises.
+     - Free. clk_rc starts on the clock selected when ``rst_n`` rises. ``rate_legacy`` stays steady for 8 clk_lo cycles
+       after ``rst_n`` rises and after each change.
 
 Power-up and resets
 -------------------
@@ -678,11 +685,12 @@ In test mode both reset synchronizers are bypassed, so ``rst_n`` and ``aresetn``
 Rate switch
 -----------
 
-``rate_legacy`` may change at any time while ``rst_n`` is low. While the block runs, the controller changes it only
-after ``afe_valid`` and ``fmt_ready`` have both been low for 2 cycles of the current clock, and keeps both low until
-8 clk_lo cycles after the change. clk_rc pauses during the switch and then runs on the new clock. The switch is
-complete within 8 clk_lo cycles, and clk_rc never shows a high or low phase under 6.0 ns. A word held on the stream
-during the switch stays offered. STATUS.legacy_active shows which clock drives clk_rc.
+``rate_legacy`` may change at any time while ``rst_n`` is low, and stays steady for 8 clk_lo cycles after ``rst_n``
+rises and after each change. While the block runs, the controller changes it only after ``afe_valid`` and
+``fmt_ready`` have both been low for 2 cycles of the current clock, and keeps both low until 8 clk_lo cycles after
+the change. clk_rc pauses during the switch and then runs on the new clock. The switch is complete within 8 clk_lo
+cycles, and clk_rc never shows a high or low phase under 6.0 ns. A word held on the stream during the switch stays
+offered. STATUS.legacy_active shows which clock drives clk_rc.
 
 Test mode
 ---------

@@ -543,9 +543,11 @@ in registers, forms p W2 once per symbol and builds the nine distinct metrics wi
 reach the 12-bit path metrics, so the sums are formed modulo 2^20.
 
 The add-compare-select compares modulo 2^12 (a < b when (a - b) mod 2^12 >= 2^11) and a tie picks a(k-3) = 0. Survivors
-are register-exchange, 16 bits per state. The best state after the ACS is the minimum metric, and a tie picks the lower
-state index. The best path of each track is stored as a 19-bit vector with a(k) in bit 0, a(k-1) and a(k-2) in bits 1
-and 2 and the best survivor above. The timing loop reads it as its early decisions at the track's next symbol, and
+are register-exchange, 16 bits per state. The state index is 4 a(k-1) + 2 a(k-2) + a(k-3). The best state after the
+ACS is the minimum metric, found in a tree: states 2i and 2i+1, then the winners of 0-1 and 2-3 and of 4-5 and 6-7,
+then the two halves, each compare modulo 2^12 with a tie going to the lower index. The best path of each track is
+stored as a 19-bit vector with a(k) in bit 0, a(k-1) and a(k-2) in bits 1 and 2 and the best survivor above. The
+timing loop reads it as its early decisions at the track's next symbol, and
 bit 18 (a(k-18)) is the decided bit that goes to the sync control. The add-compare-select takes three stages: the adds,
 the compares and the select. The select has a cycle of its own because its decision fans out to 28 flops of each
 state spread over the survivor ring. A track's next symbol arrives 16 cycles after its last, long after both, so the
@@ -571,9 +573,9 @@ symbol are:
      - If counter + 1 >= ACQ.length, go to SEARCH with the counter at 0, otherwise count. The first ACQUIRE after the
        enable ends acquisition mode here.
    * - SEARCH
-     - In this order: a dropout is a loss. A match of the last 16 bits, this one included, with SYNC.mark within
-       SYNC.tolerance bit errors goes to DATA with the counter at 0, and byte 0 starts with the next bit. If counter + 1 >= ACQ.search, the
-       search is a loss. Otherwise count.
+     - In this order: a dropout is a loss. A match of the last 16 bits, this one included, with SYNC.mark (bit 15 of
+       the mark is its first bit on tape) within SYNC.tolerance bit errors goes to DATA with the counter at 0, and
+       byte 0 starts with the next bit. If counter + 1 >= ACQ.search, the search is a loss. Otherwise count.
    * - DATA
      - A dropout is a loss. Otherwise the bit is shifted into the byte, MSB first, and every 8th bit writes the byte.
        At a byte whose count in the block + 1 >= 4 x BLOCK.length, go to SEARCH with the counter at 0.
@@ -584,8 +586,8 @@ symbol are:
 The mark window is a 16-bit shift register that takes the bit of every full slot in every state, so a mark can match
 in the first SEARCH symbol. Only a disable clears it. The weak run counts consecutive weak symbols in every state,
 saturates at 255 and is cleared by a symbol that is not weak and on entry to ACQUIRE. A dropout is a weak symbol in
-SEARCH or DATA that brings the run to BLOCK.dropout, and a BLOCK.dropout of 0 turns dropouts off. A dropout has
-priority over a mark match and over the byte, and its bit is discarded.
+SEARCH or DATA that brings the run to BLOCK.dropout or past it, and a BLOCK.dropout of 0 turns dropouts off. A
+dropout has priority over a mark match and over the byte, and its bit is discarded.
 
 The byte buffer is kept in whole words. Byte i of a word goes to byte address {track, word pointer, i}, and the word
 pointer that the byte output sees moves only when byte 3 is written. A word whose first byte finds the track's 16 words

@@ -99,10 +99,10 @@ index 18b9b92..f46e1db 100644
      // Write pointers
      always_ff @(posedge clk or negedge rst_n) begin
 diff --git a/doc/interface.rst b/doc/interface.rst
-index eced769..c2c11a4 100644
+index 8597d5b..717c0c0 100644
 --- a/doc/interface.rst
 +++ b/doc/interface.rst
-@@ -510,14 +510,15 @@ follows an event, or the W1C write that clears it, within about 3 clk_rc and 3 a
+@@ -515,14 +515,15 @@ IRQ_ENABLE is applied.
       - any track loses sync (search window run out or dropout) and returns to ACQUIRE
     * - 2
       - sample overflow
@@ -122,7 +122,7 @@ index eced769..c2c11a4 100644
  
  Track start and stop
  --------------------
-@@ -625,7 +626,7 @@ Requests that meet
+@@ -631,7 +632,7 @@ Requests that meet
     * - Beat for a disabled track
       - Dropped, no flag.
     * - Beat for a track whose sample ring is full

@@ -57,7 +57,7 @@ and 100 C.
 | Antennas | clean | sign-off's antenna item passes (1 of 1), and the router's checker finds no net over the rule | met | run 21 |
 | DRC of the GDS | clean | sign-off's DRC items pass (3 of 3), the SRAMs as black boxes | met | run 21 |
 | Equivalence of the final netlist | every register proved | 6 of 6 equivalence items pass (compared with scan_en at 0) | met | run 21 |
-| Power on the workload | grid sized for 85 mA a rail | 269.5 mW on the workload, sign-off's power items pass (6 of 6) and IR holds | met | run 21 |
+| Power on the workload | no target of its own (the target is the static IR drop row); the grid was planned for 85 mA a rail | 269.5 mW on the workload, about 150 mA a rail at 1.8 V, above the 85 mA planned; sign-off's power items pass (6 of 6) and the IR drop row is met | not a target | run 21 |
 | Slew and capacitance | Liberty and SDC limits | sign-off's electrical items pass (28 of 28) in every mode at ss, tt and ff | met | run 21 |
 | Clock slew at tt | <= 150 ps | sign-off's clock items pass (21 of 21) | met | run 21 |
 | Die area | at most 5,350,000 um2 | 2925.60 x 1828.50 um, 5,349,460 um2 | met | run 21 |
